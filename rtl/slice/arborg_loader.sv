@@ -1,0 +1,232 @@
+// Table loader and slice registers
+
+module arborg_loader #(
+  parameter int NUM_CONDITIONS = 8
+) (
+  input  logic                          clk_core,
+  input  logic                          rst_n,
+
+  input  logic                          cfg_valid,
+  input  logic                          cfg_write,
+  // Registers are whole words, so the byte offset bits are not decoded.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]                    cfg_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]                   cfg_wdata,
+  output logic [31:0]                   cfg_rdata,
+  output logic                          cfg_error,
+
+  output logic                          accept,
+
+  output logic [NUM_CONDITIONS-1:0]     request,
+  output logic                          request_write,
+  output logic [1:0]                    request_table,
+  output logic [5:0]                    request_word,
+  output logic [255:0]                  request_data,
+  input  logic [NUM_CONDITIONS-1:0]     done,
+  input  logic [NUM_CONDITIONS*256-1:0] read_data,
+
+  output logic [NUM_CONDITIONS*128-1:0] wild_vectors
+);
+
+  localparam logic [1:0] TABLE_ADDRESS = 2'd0;
+  localparam logic [1:0] TABLE_NONE    = 2'd3;
+  localparam logic [15:0] PARAM_ID     = 16'h5043;
+
+  logic [7:0][31:0]                    data;
+  logic                                cmd_read;
+  logic [3:0]                          cmd_condition;
+  logic [1:0]                          cmd_table;
+  logic [5:0]                          cmd_word;
+  logic                                busy;
+  logic                                refused;
+  logic                                init_active;
+  logic [5:0]                          init_word;
+  logic [7:0]                          startup_count;
+  logic [NUM_CONDITIONS-1:0][3:0][31:0] wild;
+
+  logic [5:0]   index;
+  logic         data_hit;
+  logic         cmd_hit;
+  logic         status_hit;
+  logic         param_hit;
+  logic [3:0]   wild_condition;
+  logic [1:0]   wild_word;
+  logic         wild_hit;
+  logic         cfg_store;
+  logic         cmd_store;
+  logic         cmd_start;
+  logic         cmd_refuse;
+  logic         cmd_done;
+  logic [255:0] cmd_read_data;
+  logic [31:0]  read_value;
+  logic [31:0]  wild_value;
+  logic         read_error;
+
+  // Decode the register address
+  assign index          = cfg_addr[7:2];
+  assign data_hit       = (index[5:3] == 3'd0);
+  assign cmd_hit        = (index == 6'd8);
+  assign status_hit     = (index == 6'd9);
+  assign param_hit      = (index == 6'd10);
+  assign wild_condition = index[5:2] - 4'd4;
+  assign wild_word      = index[1:0];
+  assign wild_hit       = (index[5:4] != 2'd0) & (32'(wild_condition) < NUM_CONDITIONS);
+  assign cfg_store      = cfg_valid & cfg_write;
+
+  // Load the staging data
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      data <= '0;
+    end else if (cmd_done & cmd_read) begin
+      data <= cmd_read_data;
+    end else if (cfg_store & data_hit) begin
+      data[index[2:0]] <= cfg_wdata;
+    end
+  end
+
+  // Take or refuse a command
+  assign cmd_store  = cfg_store & cmd_hit;
+  assign cmd_refuse = busy | init_active | (cfg_wdata[31] & (32'(cfg_wdata[19:16]) >= NUM_CONDITIONS));
+  assign cmd_start  = cmd_store & ~cmd_refuse & cfg_wdata[31];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      cmd_read      <= 1'b0;
+      cmd_condition <= '0;
+      cmd_table     <= '0;
+      cmd_word      <= '0;
+    end else if (cmd_store & ~cmd_refuse) begin
+      cmd_read      <= cfg_wdata[30];
+      cmd_condition <= cfg_wdata[19:16];
+      cmd_table     <= cfg_wdata[9:8];
+      cmd_word      <= cfg_wdata[5:0];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
+    end else if (cmd_store & cmd_refuse) begin
+      refused <= 1'b1;
+    end else if (cmd_start) begin
+      refused <= 1'b0;
+    end
+  end
+
+  // Select the commanded lookup
+  always_comb begin
+    cmd_done      = 1'b0;
+    cmd_read_data = '0;
+    for (int c = 0; c < NUM_CONDITIONS; c++) begin
+      if (cmd_condition == 4'(c)) begin
+        cmd_done      = busy & done[c];
+        cmd_read_data = read_data[256*c +: 256];
+      end
+    end
+  end
+
+  // Hold busy until the lookup reports done
+  // Table 3 names no memory, so its command completes without setting busy.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (cmd_start) begin
+      busy <= (cfg_wdata[9:8] != TABLE_NONE);
+    end else if (cmd_done) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // Clear the address tables after reset
+  // Every lookup sees the same key_valid, so all of them take the clear in the same slot
+  // and done[0] stands for all.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_word   <= '0;
+    end else if (init_active & done[0]) begin
+      init_active <= (init_word != 6'd63);
+      init_word   <= init_word + 6'd1;
+    end
+  end
+
+  // Drop the headers of the first 128 edges
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      startup_count <= '0;
+      accept        <= 1'b0;
+    end else begin
+      startup_count <= startup_count + {7'd0, ~startup_count[7]};
+      accept        <= startup_count[7];
+    end
+  end
+
+  // Drive the lookup request port
+  always_comb begin
+    for (int c = 0; c < NUM_CONDITIONS; c++) begin
+      request[c] = init_active | (busy & (cmd_condition == 4'(c)));
+    end
+  end
+
+  assign request_write = init_active | ~cmd_read;
+  assign request_table = init_active ? TABLE_ADDRESS : cmd_table;
+  assign request_word  = init_active ? init_word : cmd_word;
+
+  // Force zero data while clearing, because the host may write DATA during initialization.
+  assign request_data  = {data[7:1], data[0][31:28], data[0][27:0] & {28{~init_active}}};
+
+  // Write the wildcard registers
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      wild <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CONDITIONS; c++) begin
+        if (cfg_store & wild_hit & (wild_condition == 4'(c))) begin
+          wild[c][wild_word] <= cfg_wdata;
+        end
+      end
+    end
+  end
+
+  assign wild_vectors = wild;
+
+  // Read a register
+  always_comb begin
+    wild_value = '0;
+    for (int c = 0; c < NUM_CONDITIONS; c++) begin
+      if (wild_condition == 4'(c)) begin
+        wild_value = wild[c][wild_word];
+      end
+    end
+  end
+
+  always_comb begin
+    read_value = '0;
+    read_error = 1'b0;
+    if (data_hit) begin
+      read_value = data[index[2:0]];
+    end else if (cmd_hit) begin
+      read_value = {1'b0, cmd_read, 10'd0, cmd_condition, 6'd0, cmd_table, 2'd0, cmd_word};
+    end else if (status_hit) begin
+      read_value = {29'd0, refused, init_active, busy | init_active};
+    end else if (param_hit) begin
+      read_value = {PARAM_ID, 12'd0, 4'(NUM_CONDITIONS)};
+    end else if (wild_hit) begin
+      read_value = wild_value;
+    end else begin
+      read_error = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+      cfg_error <= 1'b0;
+    end else if (cfg_valid) begin
+      cfg_rdata <= cfg_write ? '0 : read_value;
+      cfg_error <= read_error;
+    end
+  end
+
+endmodule
