@@ -1,0 +1,49 @@
+// Statistics arrival words
+
+module arborg_stats_arrival (
+  input  logic         clk_core,
+  input  logic         take_newer,
+  input  logic         take_older,
+  input  logic         snapshot,
+  input  logic [47:0]  arrival_time,
+  input  logic [39:0]  window_index,
+  input  logic [127:0] read_words,
+  output logic [127:0] write_words,
+  output logic [127:0] written_words,
+  output logic [39:0]  gap,
+  output logic [39:0]  previous_gap,
+  output logic         window_changed
+);
+
+  logic [127:0] current_words;
+  logic [39:0]  stored_index;
+  logic [47:0]  last_arrival;
+  logic [47:0]  elapsed;
+  logic [39:0]  gap_next;
+  logic [127:0] write_next;
+
+  // Take the youngest copy of words 3 and 4
+  assign current_words = take_newer ? write_words : (take_older ? written_words : read_words);
+
+  // Unpack the stored fields
+  assign stored_index = current_words[39:0];
+  assign last_arrival = current_words[87:40];
+
+  // Saturate the gap to 40 bits
+  assign elapsed = arrival_time - last_arrival;
+  assign gap_next = (|elapsed[47:40]) ? {40{1'b1}} : elapsed[39:0];
+
+  // Write a snapshot back unchanged
+  assign write_next = snapshot ? current_words : {gap_next, arrival_time, window_index};
+
+  // Register the result and the word just written
+  always_ff @(posedge clk_core) begin
+    write_words <= write_next;
+    written_words <= write_words;
+    previous_gap <= current_words[127:88];
+    window_changed <= window_index != stored_index;
+  end
+
+  assign gap = write_words[127:88];
+
+endmodule
