@@ -19,6 +19,9 @@ module arborg_stats (
 );
 
   logic [6:0]   init_address;
+  logic [5:0]   window_shift_held;
+  logic [5:0]   jitter_shift_held;
+  logic [39:0]  threshold_held;
   logic         snap_pending;
   logic [6:0]   snap_rule_held;
   logic         snap_clear_held;
@@ -36,8 +39,8 @@ module arborg_stats (
   logic [47:0]  s1_time;
   logic [15:0]  s1_length;
   logic [39:0]  s1_index;
-  logic         s1_newer;
-  logic         s1_older;
+  logic [1:0]   s1_newer;
+  logic [1:0]   s1_older;
 
   logic         s2_valid;
   logic         s2_snap;
@@ -52,8 +55,8 @@ module arborg_stats (
   logic [6:0]   s3_rule;
   logic [15:0]  s3_length;
   logic         s3_changed;
-  logic         s3_newer;
-  logic         s3_older;
+  logic [4:0]   s3_newer;
+  logic [4:0]   s3_older;
   logic [2:0]   s3_bin;
   logic [39:0]  s3_threshold;
   logic [39:0]  s3_burst_floor;
@@ -86,6 +89,15 @@ module arborg_stats (
       init_address <= init_address + 7'd1;
       ready <= init_address == 7'd127;
     end
+  end
+
+  // Settings
+
+  // Register the host settings beside the engine, because they arrive over a long wire from the host registers.
+  always_ff @(posedge clk_core) begin
+    window_shift_held <= window_shift;
+    jitter_shift_held <= jitter_shift;
+    threshold_held <= threshold;
   end
 
   // Snapshot request
@@ -125,7 +137,7 @@ module arborg_stats (
   assign snap_slot = snap_pending & ~update;
   assign slot_valid = update | snap_slot;
   assign slot_rule = snap_slot ? snap_rule_held : in_rule;
-  assign slot_index = 40'(in_meta[63:16] >> window_shift);
+  assign slot_index = 40'(in_meta[63:16] >> window_shift_held);
 
   // Stage 1: arrival words read
 
@@ -140,13 +152,14 @@ module arborg_stats (
   end
 
   // Compare with the two older updates in flight on the arrival words
+  // Each memory word gets its own copy of the bypass selects to keep their fanout at 64.
   always_ff @(posedge clk_core) begin
     s1_rule <= slot_rule;
     s1_time <= in_meta[63:16];
     s1_length <= in_meta[15:0];
     s1_index <= slot_index;
-    s1_newer <= s1_valid & (slot_rule == s1_rule);
-    s1_older <= s2_valid & (slot_rule == s2_rule);
+    s1_newer <= {2{s1_valid & (slot_rule == s1_rule)}};
+    s1_older <= {2{s2_valid & (slot_rule == s2_rule)}};
   end
 
   // Stage 2: arrival words computed
@@ -187,7 +200,7 @@ module arborg_stats (
     .clk_core     (clk_core),
     .gap          (s2_gap),
     .previous_gap (s2_previous_gap),
-    .jitter_shift (jitter_shift),
+    .jitter_shift (jitter_shift_held),
     .bin          (s3_bin)
   );
 
@@ -202,16 +215,16 @@ module arborg_stats (
   end
 
   // Clamp the burst floor at zero
-  assign burst_margin = {1'b0, threshold} - 41'(s2_length);
+  assign burst_margin = {1'b0, threshold_held} - 41'(s2_length);
 
   // Compare with the two older updates in flight on the count words
   always_ff @(posedge clk_core) begin
     s3_rule <= s2_rule;
     s3_length <= s2_length;
     s3_changed <= s2_changed;
-    s3_newer <= s3_valid & (s2_rule == s3_rule);
-    s3_older <= s4_valid & (s2_rule == s4_rule);
-    s3_threshold <= threshold;
+    s3_newer <= {5{s3_valid & (s2_rule == s3_rule)}};
+    s3_older <= {5{s4_valid & (s2_rule == s4_rule)}};
+    s3_threshold <= threshold_held;
     s3_burst_floor <= burst_margin[40] ? 40'd0 : burst_margin[39:0];
   end
 

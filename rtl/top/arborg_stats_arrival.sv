@@ -2,8 +2,8 @@
 
 module arborg_stats_arrival (
   input  logic         clk_core,
-  input  logic         take_newer,
-  input  logic         take_older,
+  input  logic [1:0]   take_newer,
+  input  logic [1:0]   take_older,
   input  logic         snapshot,
   input  logic [47:0]  arrival_time,
   input  logic [39:0]  window_index,
@@ -23,7 +23,11 @@ module arborg_stats_arrival (
   logic [127:0] write_next;
 
   // Take the youngest copy of words 3 and 4
-  assign current_words = take_newer ? write_words : (take_older ? written_words : read_words);
+  always_comb begin
+    for (int word = 0; word < 2; word++) begin
+      current_words[64*word +: 64] = take_newer[word] ? write_words[64*word +: 64] : (take_older[word] ? written_words[64*word +: 64] : read_words[64*word +: 64]);
+    end
+  end
 
   // Unpack the stored fields
   assign stored_index = current_words[39:0];

@@ -2,8 +2,8 @@
 
 module arborg_stats_count (
   input  logic         clk_core,
-  input  logic         take_newer,
-  input  logic         take_older,
+  input  logic [4:0]   take_newer,
+  input  logic [4:0]   take_older,
   input  logic         snapshot,
   input  logic         clear,
   input  logic         window_changed,
@@ -37,7 +37,11 @@ module arborg_stats_count (
   logic [319:0] write_next;
 
   // Take the youngest copy of words 0, 1, 2, 5 and 6
-  assign record_words = take_newer ? write_words : (take_older ? written_words : read_words);
+  always_comb begin
+    for (int word = 0; word < 5; word++) begin
+      record_words[64*word +: 64] = take_newer[word] ? write_words[64*word +: 64] : (take_older[word] ? written_words[64*word +: 64] : read_words[64*word +: 64]);
+    end
+  end
 
   // Unpack the record
   assign packets = record_words[61:0];
