@@ -45,34 +45,20 @@ module arborg_loader #(
   logic [7:0]                          startup_count;
   logic [NUM_CONDITIONS-1:0][3:0][31:0] wild;
 
-  logic [5:0]   index;
-  logic         data_hit;
-  logic         cmd_hit;
-  logic         status_hit;
-  logic         param_hit;
-  logic [3:0]   wild_condition;
-  logic [1:0]   wild_word;
-  logic         wild_hit;
-  logic         cfg_store;
+  logic [5:0]        index;
+  logic              cfg_store;
+  logic [63:0][31:0] register_map;
+  logic [63:0]       register_listed;
   logic         cmd_store;
   logic         cmd_start;
   logic         cmd_refuse;
   logic         cmd_done;
   logic [255:0] cmd_read_data;
-  logic [31:0]  read_value;
-  logic [31:0]  wild_value;
-  logic         read_error;
 
   // Decode the register address
-  assign index          = cfg_addr[7:2];
-  assign data_hit       = (index[5:3] == 3'd0);
-  assign cmd_hit        = (index == 6'd8);
-  assign status_hit     = (index == 6'd9);
-  assign param_hit      = (index == 6'd10);
-  assign wild_condition = index[5:2] - 4'd4;
-  assign wild_word      = index[1:0];
-  assign wild_hit       = (index[5:4] != 2'd0) & (32'(wild_condition) < NUM_CONDITIONS);
-  assign cfg_store      = cfg_valid & cfg_write;
+  // The address arrives late in the cycle, so every register is decoded from the raw word index.
+  assign index     = cfg_addr[7:2];
+  assign cfg_store = cfg_valid & cfg_write;
 
   // Load the staging data
   always_ff @(posedge clk_core) begin
@@ -80,13 +66,17 @@ module arborg_loader #(
       data <= '0;
     end else if (cmd_done & cmd_read) begin
       data <= cmd_read_data;
-    end else if (cfg_store & data_hit) begin
-      data[index[2:0]] <= cfg_wdata;
+    end else begin
+      for (int w = 0; w < 8; w++) begin
+        if (cfg_store & (index == 6'(w))) begin
+          data[w] <= cfg_wdata;
+        end
+      end
     end
   end
 
   // Take or refuse a command
-  assign cmd_store  = cfg_store & cmd_hit;
+  assign cmd_store  = cfg_store & (index == 6'd8);
   assign cmd_refuse = busy | init_active | (cfg_wdata[31] & (32'(cfg_wdata[19:16]) >= NUM_CONDITIONS));
   assign cmd_start  = cmd_store & ~cmd_refuse & cfg_wdata[31];
 
@@ -182,8 +172,10 @@ module arborg_loader #(
       wild <= '0;
     end else begin
       for (int c = 0; c < NUM_CONDITIONS; c++) begin
-        if (cfg_store & wild_hit & (wild_condition == 4'(c))) begin
-          wild[c][wild_word] <= cfg_wdata;
+        for (int w = 0; w < 4; w++) begin
+          if (cfg_store & (index == 6'(16 + 4 * c + w))) begin
+            wild[c][w] <= cfg_wdata;
+          end
         end
       end
     end
@@ -191,41 +183,34 @@ module arborg_loader #(
 
   assign wild_vectors = wild;
 
-  // Read a register
+  // Map the registers onto word indexes
   always_comb begin
-    wild_value = '0;
+    register_map    = '0;
+    register_listed = '0;
+    for (int w = 0; w < 8; w++) begin
+      register_map[w]    = data[w];
+      register_listed[w] = 1'b1;
+    end
+    register_map[8]     = {1'b0, cmd_read, 10'd0, cmd_condition, 6'd0, cmd_table, 2'd0, cmd_word};
+    register_map[9]     = {29'd0, refused, init_active, busy | init_active};
+    register_map[10]    = {PARAM_ID, 12'd0, 4'(NUM_CONDITIONS)};
+    register_listed[10:8] = 3'b111;
     for (int c = 0; c < NUM_CONDITIONS; c++) begin
-      if (wild_condition == 4'(c)) begin
-        wild_value = wild[c][wild_word];
+      for (int w = 0; w < 4; w++) begin
+        register_map[16 + 4 * c + w]    = wild[c][w];
+        register_listed[16 + 4 * c + w] = 1'b1;
       end
     end
   end
 
-  always_comb begin
-    read_value = '0;
-    read_error = 1'b0;
-    if (data_hit) begin
-      read_value = data[index[2:0]];
-    end else if (cmd_hit) begin
-      read_value = {1'b0, cmd_read, 10'd0, cmd_condition, 6'd0, cmd_table, 2'd0, cmd_word};
-    end else if (status_hit) begin
-      read_value = {29'd0, refused, init_active, busy | init_active};
-    end else if (param_hit) begin
-      read_value = {PARAM_ID, 12'd0, 4'(NUM_CONDITIONS)};
-    end else if (wild_hit) begin
-      read_value = wild_value;
-    end else begin
-      read_error = 1'b1;
-    end
-  end
-
+  // Return read data, or zero after a write
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       cfg_rdata <= '0;
       cfg_error <= 1'b0;
     end else if (cfg_valid) begin
-      cfg_rdata <= cfg_write ? '0 : read_value;
-      cfg_error <= read_error;
+      cfg_rdata <= cfg_write ? '0 : register_map[index];
+      cfg_error <= ~register_listed[index];
     end
   end
 

@@ -24,6 +24,8 @@ module arborg_resolver #(
   logic [63:0]       meta_11;
   logic [127:0]      match_all;
   logic [6:0]        rule_lowest;
+  logic [7:0][127:0]      level_any;
+  logic [7:0][127:0][6:0] level_index;
 
   // Carry valid and metadata past the lookups
   always_ff @(posedge clk_core) begin
@@ -59,14 +61,20 @@ module arborg_resolver #(
   end
 
   // Find the lowest set bit
+  // Build the encoder as a tree of pairs, so that its depth is seven muxes and not a chain of 128.
   always_comb begin
-    rule_lowest = '0;
-    for (int r = 127; r >= 0; r--) begin
-      if (match_11[r]) begin
-        rule_lowest = 7'(r);
+    level_any      = '0;
+    level_index    = '0;
+    level_any[0]   = match_11;
+    for (int k = 1; k <= 7; k++) begin
+      for (int j = 0; j < (128 >> k); j++) begin
+        level_any[k][j]   = level_any[k-1][2*j] | level_any[k-1][2*j+1];
+        level_index[k][j] = level_any[k-1][2*j] ? level_index[k-1][2*j] : (level_index[k-1][2*j+1] | 7'(1 << (k - 1)));
       end
     end
   end
+
+  assign rule_lowest = level_any[7][0] ? level_index[7][0] : 7'd0;
 
   // Register the result at the east edge, edge 12
   always_ff @(posedge clk_core) begin
