@@ -352,3 +352,34 @@ def test_table_command_and_read_back():
     assert top.read(0x224) == (model.OKAY, 4)
     top.write(0x220, 1 << 31 | 3 << 8)
     assert top.read(0x224) == (model.OKAY, 0)
+
+
+def test_saturation_and_wrap():
+    record = model.StatsRecord(packets=(1 << 62) - 1, seen=3, byte_count=(1 << 56) - 10,
+                               microbursts=(1 << 32) - 1, previous_gap=100, last_arrival=1000)
+    record.bins[0] = 0xFFFE
+    record.update(1100, 64, 10, 0, threshold=64)
+    record.update(1200, 64, 10, 0, threshold=64)
+    assert record.bins[0] == 0xFFFF
+    assert record.packets == 1 and record.seen == 3
+    assert record.byte_count == 118
+    # The first update starts a window and crosses the threshold, so the count wraps to 0
+    assert record.microbursts == 0
+
+
+# Generated cases
+
+def test_committed_cases_are_current(tmp_path):
+    import filecmp
+
+    import gen_cases
+    print("regenerating every case into a scratch folder")
+    gen_cases.generate(tmp_path, list(gen_cases.BUILDERS))
+    for name in gen_cases.BUILDERS:
+        fresh = sorted(path.name for path in (tmp_path / name).iterdir())
+        committed = gen_cases.CASES / name
+        assert committed.is_dir(), f"tests/cases/{name} is missing"
+        assert fresh == sorted(path.name for path in committed.iterdir()), name
+        for file in fresh:
+            assert filecmp.cmp(tmp_path / name / file, committed / file, shallow=False), \
+                f"tests/cases/{name}/{file} is out of date"
