@@ -144,16 +144,15 @@ module arborg_stats (
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
-      s1_snap <= 1'b0;
     end else begin
       s1_valid <= slot_valid;
-      s1_snap <= snap_slot;
     end
   end
 
   // Compare with the two older updates in flight on the arrival words
   // Each memory word gets its own copy of the bypass selects to keep their fanout at 64.
   always_ff @(posedge clk_core) begin
+    s1_snap <= snap_slot;
     s1_rule <= slot_rule;
     s1_time <= in_meta[63:16];
     s1_length <= in_meta[15:0];
@@ -182,14 +181,13 @@ module arborg_stats (
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
-      s2_snap <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
-      s2_snap <= s1_snap;
     end
   end
 
   always_ff @(posedge clk_core) begin
+    s2_snap <= s1_snap;
     s2_rule <= s1_rule;
     s2_length <= s1_length;
   end
@@ -207,10 +205,8 @@ module arborg_stats (
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-      s3_snap <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
-      s3_snap <= s2_snap;
     end
   end
 
@@ -219,6 +215,7 @@ module arborg_stats (
 
   // Compare with the two older updates in flight on the count words
   always_ff @(posedge clk_core) begin
+    s3_snap <= s2_snap;
     s3_rule <= s2_rule;
     s3_length <= s2_length;
     s3_changed <= s2_changed;

@@ -18,7 +18,9 @@ module arborg_stats_arrival (
   logic [127:0] current_words;
   logic [39:0]  stored_index;
   logic [47:0]  last_arrival;
-  logic [47:0]  elapsed;
+  logic [40:0]  elapsed_low;
+  logic [7:0]   elapsed_high;
+  logic         saturated;
   logic [39:0]  gap_next;
   logic [127:0] write_next;
 
@@ -34,8 +36,11 @@ module arborg_stats_arrival (
   assign last_arrival = current_words[87:40];
 
   // Saturate the gap to 40 bits
-  assign elapsed = arrival_time - last_arrival;
-  assign gap_next = (|elapsed[47:40]) ? {40{1'b1}} : elapsed[39:0];
+  // The subtract is split at bit 40 so that the saturation test waits only for the borrow of the low part.
+  assign elapsed_low = {1'b0, arrival_time[39:0]} - {1'b0, last_arrival[39:0]};
+  assign elapsed_high = arrival_time[47:40] - last_arrival[47:40];
+  assign saturated = elapsed_low[40] ? (elapsed_high != 8'd1) : (elapsed_high != 8'd0);
+  assign gap_next = saturated ? {40{1'b1}} : elapsed_low[39:0];
 
   // Write a snapshot back unchanged
   assign write_next = snapshot ? current_words : {gap_next, arrival_time, window_index};
