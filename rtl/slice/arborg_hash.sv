@@ -1,0 +1,31 @@
+// Condition key hash
+
+module arborg_hash #(
+  parameter int WIDTH = 32
+) (
+  input  logic [WIDTH-1:0] key,
+  output logic [21:0]      hash
+);
+
+  // Build the matrix rows, column i being x^i modulo x^22 + x + 1
+  function automatic logic [21:0][WIDTH-1:0] matrix_rows();
+    logic [21:0][WIDTH-1:0] rows;
+    logic [21:0]            column;
+    rows   = '0;
+    column = 22'h000001;
+    for (int index = 0; index < WIDTH; index++) begin
+      for (int row = 0; row < 22; row++) begin
+        rows[row][index] = column[row];
+      end
+      column = {column[20:0], 1'b0} ^ (column[21] ? 22'h000003 : 22'h000000);
+    end
+    return rows;
+  endfunction
+
+  localparam logic [21:0][WIDTH-1:0] ROWS = matrix_rows();
+
+  for (genvar row = 0; row < 22; row++) begin : gen_row
+    assign hash[row] = ^(key & ROWS[row]);
+  end
+
+endmodule
