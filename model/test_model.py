@@ -151,8 +151,12 @@ def test_lookup_ways_and_wildcard():
     assert tables.condition_vector(0, 0x000030) == 0xA
     assert tables.condition_vector(0, 0x000031) == 0xB
     assert tables.condition_vector(0, 0x000032) == 0xF0
-    # Search key 1 has no valid entry
+    # Search key 1 has no valid entry, so word 0 is not read even with a matching tag
     assert tables.condition_vector(0, 0x004030) == 0xF0
+    tables.vector[0][0] = 0x3 << 128 | 0x3
+    tables.tag[0][0] = 0x0031 << 14 | 0x0030
+    assert tables.condition_vector(0, 0x004030) == 0xF0
+    assert tables.condition_vector(0, 0x004031) == 0xF0
     # Way 0 wins when both tags match
     tables.tag[0][5] = 0x0030 << 14 | 0x0030
     assert tables.condition_vector(0, 0x000030) == 0xA
