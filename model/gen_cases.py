@@ -112,10 +112,6 @@ class Case:
         self.steps.append(f"E {address:03x} W {value:08x}")
         self.accesses += 1
 
-    def idle(self, cycles):
-        self.steps.append(f"I {cycles}")
-        self.cycles += cycles
-
     def comment(self, text):
         self.steps.append(f"# {text}")
 
@@ -183,10 +179,6 @@ class Case:
             assert (before.cycle, before.port) != (after.cycle, after.port), "two headers in one slot"
         return headers
 
-    def results(self, headers):
-        return [self.model.slices[h.port].tables.classify(h.data, h.meta & 0xFFFF)
-                for h in headers]
-
     def play(self, name, headers):
         headers = self.sort(headers)
         results = [self.model.header(h.port, h.data, h.meta) for h in headers]
@@ -217,8 +209,7 @@ class Case:
         self.files[f"{ops_name}.ops"] = self.steps
         self.steps = self.script
         self.watch = None
-        results = self.play(name, headers)
-        return results
+        return self.play(name, headers)
 
     # Output
 
@@ -919,7 +910,7 @@ def generate(root, names):
         size = case.write_files(root)
         total += size
         print(f"  {name}: {case.headers} headers, {case.accesses} host accesses, "
-              f"{case.cycles} traffic and idle cycles, {size / 1e6:.2f} MB")
+              f"{case.cycles} traffic cycles, {size / 1e6:.2f} MB")
     print(f"total {total / 1e6:.2f} MB")
     return total
 
