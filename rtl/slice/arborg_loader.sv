@@ -23,7 +23,7 @@ module arborg_loader #(
   output logic [1:0]                    request_table,
   output logic [5:0]                    request_word,
   output logic [255:0]                  request_data,
-  input  logic [NUM_CONDITIONS-1:0]     done,
+  input  logic [NUM_CONDITIONS-1:0]     grant,
   input  logic [NUM_CONDITIONS*256-1:0] read_data,
 
   output logic [NUM_CONDITIONS*128-1:0] wild_vectors
@@ -39,6 +39,7 @@ module arborg_loader #(
   logic [1:0]                          cmd_table;
   logic [5:0]                          cmd_word;
   logic                                busy;
+  logic                                read_capture;
   logic                                refused;
   logic                                init_active;
   logic [5:0]                          init_word;
@@ -52,7 +53,7 @@ module arborg_loader #(
   logic         cmd_store;
   logic         cmd_start;
   logic         cmd_refuse;
-  logic         cmd_done;
+  logic         cmd_grant;
   logic [255:0] cmd_read_data;
 
   // Decode the register address
@@ -64,7 +65,7 @@ module arborg_loader #(
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       data <= '0;
-    end else if (cmd_done & cmd_read) begin
+    end else if (read_capture) begin
       data <= cmd_read_data;
     end else begin
       for (int w = 0; w < 8; w++) begin
@@ -77,7 +78,7 @@ module arborg_loader #(
 
   // Take or refuse a command
   assign cmd_store  = cfg_store & (index == 6'd8);
-  assign cmd_refuse = busy | init_active | (cfg_wdata[31] & (32'(cfg_wdata[19:16]) >= NUM_CONDITIONS));
+  assign cmd_refuse = busy | read_capture | init_active | (cfg_wdata[31] & (32'(cfg_wdata[19:16]) >= NUM_CONDITIONS));
   assign cmd_start  = cmd_store & ~cmd_refuse & cfg_wdata[31];
 
   always_ff @(posedge clk_core) begin
@@ -106,36 +107,45 @@ module arborg_loader #(
 
   // Select the commanded lookup
   always_comb begin
-    cmd_done      = 1'b0;
+    cmd_grant     = 1'b0;
     cmd_read_data = '0;
     for (int c = 0; c < NUM_CONDITIONS; c++) begin
       if (cmd_condition == 4'(c)) begin
-        cmd_done      = busy & done[c];
+        cmd_grant     = busy & grant[c];
         cmd_read_data = read_data[256*c +: 256];
       end
     end
   end
 
-  // Hold busy until the lookup reports done
+  // Hold the request until the lookup grants it
   // Table 3 names no memory, so its command completes without setting busy.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else if (cmd_start) begin
       busy <= (cfg_wdata[9:8] != TABLE_NONE);
-    end else if (cmd_done) begin
+    end else if (cmd_grant) begin
       busy <= 1'b0;
     end
   end
 
+  // Capture a read-back word one edge after its access
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      read_capture <= 1'b0;
+    end else begin
+      read_capture <= cmd_grant & cmd_read;
+    end
+  end
+
   // Clear the address tables after reset
-  // Every lookup sees the same key_valid, so all of them take the clear in the same slot
-  // and done[0] stands for all.
+  // Every lookup sees the same key_valid, so all of them grant the clear in the same slot
+  // and grant[0] stands for all.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       init_active <= 1'b1;
       init_word   <= '0;
-    end else if (init_active & done[0]) begin
+    end else if (init_active & grant[0]) begin
       init_active <= (init_word != 6'd63);
       init_word   <= init_word + 6'd1;
     end
@@ -192,7 +202,7 @@ module arborg_loader #(
       register_listed[w] = 1'b1;
     end
     register_map[8]     = {1'b0, cmd_read, 10'd0, cmd_condition, 6'd0, cmd_table, 2'd0, cmd_word};
-    register_map[9]     = {29'd0, refused, init_active, busy | init_active};
+    register_map[9]     = {29'd0, refused, init_active, busy | read_capture | init_active};
     register_map[10]    = {PARAM_ID, 12'd0, 4'(NUM_CONDITIONS)};
     register_listed[10:8] = 3'b111;
     for (int c = 0; c < NUM_CONDITIONS; c++) begin

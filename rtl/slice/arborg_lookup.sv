@@ -12,7 +12,7 @@ module arborg_lookup (
   input  logic [1:0]   request_table,
   input  logic [5:0]   request_word,
   input  logic [255:0] request_data,
-  output logic         done,
+  output logic         grant,
   output logic [255:0] read_data,
 
   input  logic [127:0] wild_vector,
@@ -52,17 +52,9 @@ module arborg_lookup (
   logic [127:0] vector_next;
 
   // Grant the loader a slot that no valid header uses
-  // The loader drops its request one cycle after the done pulse, so done masks it for that cycle.
-  assign address_slot = request & ~done & (request_table == TABLE_ADDRESS) & ~key_valid;
-  assign pair_slot    = request & ~done & (request_table != TABLE_ADDRESS) & ~valid_8;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      done <= 1'b0;
-    end else begin
-      done <= address_slot | pair_slot;
-    end
-  end
+  assign address_slot = request & (request_table == TABLE_ADDRESS) & ~key_valid;
+  assign pair_slot    = request & (request_table != TABLE_ADDRESS) & ~valid_8;
+  assign grant        = address_slot | pair_slot;
 
   // Read the address table, edge 7
   assign address_enable = key_valid | address_slot;

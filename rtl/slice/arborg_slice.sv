@@ -42,7 +42,7 @@ module arborg_slice #(
   logic [1:0]                    request_table;
   logic [5:0]                    request_word;
   logic [255:0]                  request_data;
-  logic [NUM_CONDITIONS-1:0]     done;
+  logic [NUM_CONDITIONS-1:0]     grant;
   logic [NUM_CONDITIONS*256-1:0] read_data;
   logic [NUM_CONDITIONS*128-1:0] wild_vectors;
   logic [NUM_CONDITIONS*128-1:0] vectors;
@@ -72,7 +72,7 @@ module arborg_slice #(
       .request_table,
       .request_word,
       .request_data,
-      .done          (done[c]),
+      .grant         (grant[c]),
       .read_data     (read_data[256*c +: 256]),
       .wild_vector   (wild_vectors[128*c +: 128]),
       .vector        (vectors[128*c +: 128])
@@ -95,7 +95,7 @@ module arborg_slice #(
     .request_table,
     .request_word,
     .request_data,
-    .done,
+    .grant,
     .read_data,
     .wild_vectors
   );
