@@ -61,6 +61,7 @@ module arborg_stats (
   logic [39:0]  s3_threshold;
   logic [39:0]  s3_burst_floor;
   logic [40:0]  burst_margin;
+  logic [39:0]  burst_floor;
 
   logic         s4_valid;
   logic [6:0]   s4_rule;
@@ -139,7 +140,7 @@ module arborg_stats (
   assign slot_rule = snap_slot ? snap_rule_held : in_rule;
   assign slot_index = 40'(in_meta[63:16] >> window_shift_held);
 
-  // Stage 1: arrival words read
+  // Stage 1, arrival words read
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -149,19 +150,22 @@ module arborg_stats (
     end
   end
 
-  // Compare with the two older updates in flight on the arrival words
-  // Each memory word gets its own copy of the bypass selects to keep their fanout at 64.
   always_ff @(posedge clk_core) begin
     s1_snap <= snap_slot;
     s1_rule <= slot_rule;
     s1_time <= in_meta[63:16];
     s1_length <= in_meta[15:0];
     s1_index <= slot_index;
+  end
+
+  // Compare with the two older updates in flight on the arrival words
+  // Each memory word gets its own copy of the bypass selects to keep their fanout at 64.
+  always_ff @(posedge clk_core) begin
     s1_newer <= {2{s1_valid & (slot_rule == s1_rule)}};
     s1_older <= {2{s2_valid & (slot_rule == s2_rule)}};
   end
 
-  // Stage 2: arrival words computed
+  // Stage 2, arrival words computed
 
   arborg_stats_arrival u_arrival (
     .clk_core       (clk_core),
@@ -192,7 +196,7 @@ module arborg_stats (
     s2_length <= s1_length;
   end
 
-  // Stage 3: jitter binned, count words read
+  // Stage 3, jitter binned and count words read
 
   arborg_stats_jitter u_jitter (
     .clk_core     (clk_core),
@@ -210,22 +214,26 @@ module arborg_stats (
     end
   end
 
-  // Clamp the burst floor at zero
+  // Clamp the threshold less the length at zero
   assign burst_margin = {1'b0, threshold_held} - 41'(s2_length);
+  assign burst_floor = burst_margin[40] ? 40'd0 : burst_margin[39:0];
 
-  // Compare with the two older updates in flight on the count words
   always_ff @(posedge clk_core) begin
     s3_snap <= s2_snap;
     s3_rule <= s2_rule;
     s3_length <= s2_length;
     s3_changed <= s2_changed;
-    s3_newer <= {5{s3_valid & (s2_rule == s3_rule)}};
-    s3_older <= {5{s4_valid & (s2_rule == s4_rule)}};
     s3_threshold <= threshold_held;
-    s3_burst_floor <= burst_margin[40] ? 40'd0 : burst_margin[39:0];
+    s3_burst_floor <= burst_floor;
   end
 
-  // Stage 4: count words computed
+  // Compare with the two older updates in flight on the count words
+  always_ff @(posedge clk_core) begin
+    s3_newer <= {5{s3_valid & (s2_rule == s3_rule)}};
+    s3_older <= {5{s4_valid & (s2_rule == s4_rule)}};
+  end
+
+  // Stage 4, count words computed
 
   // The held clear bit is used directly, because no request is taken before this copy ends.
   arborg_stats_count u_count (

@@ -60,7 +60,7 @@ module arborg_stats_count (
   assign window_bytes_next = window_changed ? 40'(length) : window_bytes + 40'(length);
 
   // Detect the threshold crossing
-  // The floor is the threshold less the length, clamped at 0, so both compares run straight from the bypass.
+  // The floor is the threshold less the length, clamped at zero, which lets both compares start from the bypass output.
   assign crossed_from_zero = (threshold != 40'd0) & (burst_floor == 40'd0);
   assign crossed_running = (window_bytes < threshold) & (window_bytes >= burst_floor);
   assign crossed = window_changed ? crossed_from_zero : crossed_running;
