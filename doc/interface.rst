@@ -312,11 +312,17 @@ Hash
 ~~~~
 
 Each key is hashed to 22 bits by a fixed XOR matrix. Column ``i`` of the
-matrix, which key bit ``i`` selects, is ``c(i)``: ``c(0) = 0x000001``, and
+matrix, which key bit ``i`` selects, is ``c(i)``: ``c(0) = 0x16C3C5``, and
 ``c(i+1)`` is ``c(i)`` shifted left by one within 22 bits, XORed with
-``0x000003`` when bit 21 of ``c(i)`` was set (multiplication by x modulo
-x^22 + x + 1). The hash is the XOR of the columns of all key bits that are 1.
-An all-zero key hashes to 0.
+``0x3197EF`` when bit 21 of ``c(i)`` was set. The hash is the XOR of the
+columns of all key bits that are 1. An all-zero key hashes to 0. For example
+``c(1) = 0x2D878A``, ``c(2) = 0x2A98FB``, ``c(21) = 0x1F5A27`` and
+``c(22) = 0x3EB44E``.
+
+The constants spread every run of 12 adjacent key bits over all 256 search
+keys, so keys that differ only in a low-order field (a VNI, a port, the host
+part of an address) fill the buckets evenly. A matrix whose first columns were
+unit vectors would send such keys to one bucket.
 
 The search key is hash bits 21:14 and the reference tag is hash bits 13:0.
 
