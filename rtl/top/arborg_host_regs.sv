@@ -45,15 +45,18 @@ module arborg_host_regs (
   logic             local_error;
 
   logic             local_pending;
+  logic             local_returned;
   logic [31:0]      local_rdata_held;
   logic             local_error_held;
   logic             snap_data_read;
   logic [1:0]       snap_port_held;
+  logic [3:0][3:0]  snap_select;
   logic [3:0][511:0] snap_words;
   logic [3:0][31:0] snap_word_data;
   logic             slice_pending;
   logic             slice_returned;
   logic [1:0]       slice_select;
+  logic [5:0]       cfg_word;
 
   // Decode the address
   assign slice_page = access_addr[11:10] == 2'd0;
@@ -96,8 +99,18 @@ module arborg_host_regs (
     end
   end
 
-  // Select each port's snapshot word beside its engine. The record sits two
-  // words up so that SNAP_DATA[k] is word k + 2 of the page.
+  // Copy the word select to each port. Each copy sits beside its engine, so
+  // that the long wire from the bridge ends at a flop and not at a mux.
+  always_ff @(posedge clk_core) begin
+    if (access_valid && snap_page) begin
+      for (int port = 0; port < 4; port++) begin
+        snap_select[port] <= snap_word;
+      end
+    end
+  end
+
+  // Select each port's snapshot word. The record sits two words up, so that
+  // SNAP_DATA[k] is word k + 2 of the page.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       snap_words[port] = {snap_data[port], 64'd0};
@@ -105,9 +118,9 @@ module arborg_host_regs (
   end
 
   always_ff @(posedge clk_core) begin
-    if (access_valid && snap_page) begin
+    if (local_pending && snap_data_read) begin
       for (int port = 0; port < 4; port++) begin
-        snap_word_data[port] <= snap_words[port][32 * snap_word +: 32];
+        snap_word_data[port] <= snap_words[port][32 * snap_select[port] +: 32];
       end
     end
   end
@@ -127,14 +140,16 @@ module arborg_host_regs (
   always_ff @(posedge clk_core) begin
     if (access_valid && slice_page) begin
       cfg_write <= access_write;
-      cfg_addr <= {access_addr[7:2], 2'd0};
+      cfg_word <= access_addr[7:2];
       cfg_wdata <= access_wdata;
     end
   end
 
+  assign cfg_addr = {cfg_word, 2'd0};
+
   // Answer the access
   always_ff @(posedge clk_core) begin
-    if (local_pending || slice_returned) begin
+    if (local_returned || slice_returned) begin
       if (slice_returned) begin
         response_rdata <= cfg_rdata[slice_select];
         response_error <= cfg_error[slice_select];
@@ -152,15 +167,17 @@ module arborg_host_regs (
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       local_pending <= 1'b0;
+      local_returned <= 1'b0;
       slice_pending <= 1'b0;
       slice_returned <= 1'b0;
       response_valid <= 1'b0;
       cfg_valid <= '0;
     end else begin
       local_pending <= access_valid && !slice_page;
+      local_returned <= local_pending;
       slice_pending <= access_valid && slice_page;
       slice_returned <= slice_pending;
-      response_valid <= local_pending || slice_returned;
+      response_valid <= local_returned || slice_returned;
       for (int port = 0; port < 4; port++) begin
         cfg_valid[port] <= access_valid && slice_page && access_addr[9:8] == 2'(port);
       end
