@@ -286,7 +286,7 @@ A presence bit is 1 when the header that carries its fields is present.
    * - 4
      - inner Ethernet present, destination MAC 48, source MAC 48, inner tag present,
        inner VLAN ID 12
-     - 111
+     - 110
    * - 5
      - inner IP present, version bit, inner source IP 128
      - 130
@@ -494,7 +494,8 @@ One update, with the old field values of the record:
    differs from the stored window index, which then becomes ``index``.
 #. ``base`` is 0 if the window changed, else the windowed byte count. The
    windowed byte count becomes ``(base + L) mod 2^40``. The microburst count
-   increases by one (mod 2^32) when ``base < THRESHOLD`` and ``base + L >= THRESHOLD``.
+   increases by one (mod 2^32) when ``base < THRESHOLD`` and ``base + L >= THRESHOLD``,
+   with the sum taken before the wrap.
 #. The packet count increases by one (mod 2^62) and the byte count by ``L`` (mod 2^56).
 #. When the packets seen, before this update, are 2 or more (this is the rule's
    third packet or later), the jitter ``j = |gap - previous gap|`` is binned:
@@ -514,7 +515,7 @@ want it, to the port's ``SNAP_REQ``. The port's busy bit is set. The engine
 reads the record in the next cycle without a hit on that port, as an update that
 adds nothing, and copies the record to the port's 14 ``SNAP_DATA`` words in one
 cycle; the busy bit then clears. The snapshot holds every update of a header
-whose result reached the engine before the request was taken, and none after.
+whose result reached the engine before the snapshot's own slot, and none after.
 With clear, the fields marked in the table above are written back as zero in the
 same update, so the next snapshot returns the counts since this one. The
 packets seen, window and arrival fields are kept, so jitter and microburst
