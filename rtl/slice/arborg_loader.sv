@@ -106,12 +106,13 @@ module arborg_loader #(
   end
 
   // Select the commanded lookup
+  // Only the commanded lookup has a request, so any grant is its grant.
+  assign cmd_grant = busy & (|grant);
+
   always_comb begin
-    cmd_grant     = 1'b0;
     cmd_read_data = '0;
     for (int c = 0; c < NUM_CONDITIONS; c++) begin
       if (cmd_condition == 4'(c)) begin
-        cmd_grant     = busy & grant[c];
         cmd_read_data = read_data[256*c +: 256];
       end
     end
