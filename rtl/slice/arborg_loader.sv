@@ -29,32 +29,32 @@ module arborg_loader #(
   output logic [NUM_CONDITIONS*128-1:0] wild_vectors
 );
 
-  localparam logic [1:0] TABLE_ADDRESS = 2'd0;
-  localparam logic [1:0] TABLE_NONE    = 2'd3;
-  localparam logic [15:0] PARAM_ID     = 16'h5043;
+  localparam logic [1:0]  TABLE_ADDRESS = 2'd0;
+  localparam logic [1:0]  TABLE_NONE    = 2'd3;
+  localparam logic [15:0] PARAM_ID      = 16'h5043;
 
-  logic [7:0][31:0]                    data;
-  logic                                cmd_read;
-  logic [3:0]                          cmd_condition;
-  logic [1:0]                          cmd_table;
-  logic [5:0]                          cmd_word;
-  logic                                busy;
-  logic                                read_capture;
-  logic                                refused;
-  logic                                init_active;
-  logic [5:0]                          init_word;
-  logic [7:0]                          startup_count;
+  logic [7:0][31:0]                     data;
+  logic                                 cmd_read;
+  logic [3:0]                           cmd_condition;
+  logic [1:0]                           cmd_table;
+  logic [5:0]                           cmd_word;
+  logic                                 busy;
+  logic                                 read_capture;
+  logic                                 refused;
+  logic                                 init_active;
+  logic [5:0]                           init_word;
+  logic [7:0]                           startup_count;
   logic [NUM_CONDITIONS-1:0][3:0][31:0] wild;
 
-  logic [5:0]        index;
-  logic              cfg_store;
-  logic [63:0][31:0] register_map;
-  logic [63:0]       register_listed;
-  logic         cmd_store;
-  logic         cmd_start;
-  logic         cmd_refuse;
-  logic         cmd_grant;
-  logic [255:0] cmd_read_data;
+  logic [5:0]                           index;
+  logic                                 cfg_store;
+  logic [63:0][31:0]                    register_map;
+  logic [63:0]                          register_listed;
+  logic                                 cmd_store;
+  logic                                 cmd_start;
+  logic                                 cmd_refuse;
+  logic                                 cmd_grant;
+  logic [255:0]                         cmd_read_data;
 
   // Decode the register address
   // The address arrives late in the cycle, so every register is decoded from the raw word index.
@@ -202,9 +202,9 @@ module arborg_loader #(
       register_map[w]    = data[w];
       register_listed[w] = 1'b1;
     end
-    register_map[8]     = {1'b0, cmd_read, 10'd0, cmd_condition, 6'd0, cmd_table, 2'd0, cmd_word};
-    register_map[9]     = {29'd0, refused, init_active, busy | read_capture | init_active};
-    register_map[10]    = {PARAM_ID, 12'd0, 4'(NUM_CONDITIONS)};
+    register_map[8]       = {1'b0, cmd_read, 10'd0, cmd_condition, 6'd0, cmd_table, 2'd0, cmd_word};
+    register_map[9]       = {29'd0, refused, init_active, busy | read_capture | init_active};
+    register_map[10]      = {PARAM_ID, 12'd0, 4'(NUM_CONDITIONS)};
     register_listed[10:8] = 3'b111;
     for (int c = 0; c < NUM_CONDITIONS; c++) begin
       for (int w = 0; w < 4; w++) begin

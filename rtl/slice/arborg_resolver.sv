@@ -17,15 +17,15 @@ module arborg_resolver #(
   output logic [63:0]                   res_meta
 );
 
-  logic [10:7]       valid_line;
-  logic [10:7][63:0] meta_line;
-  logic              valid_11;
-  logic [127:0]      match_11;
-  logic [63:0]       meta_11;
-  logic [127:0]      match_all;
-  logic [6:0]        rule_lowest;
+  logic [10:7]            valid_line;
+  logic [10:7][63:0]      meta_line;
+  logic                   valid_11;
+  logic [127:0]           match_11;
+  logic [63:0]            meta_11;
+  logic [127:0]           match_all;
   logic [7:0][127:0]      level_any;
   logic [7:0][127:0][6:0] level_index;
+  logic [6:0]             rule_lowest;
 
   // Carry valid and metadata past the lookups
   always_ff @(posedge clk_core) begin
