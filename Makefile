@@ -1,0 +1,71 @@
+# Arborg-PCL
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON      ?= python3
+LEVELS      := slice top
+OUT         := build/ci
+
+include tools/equiv.mk
+
+.PHONY: test model cases bench mutants flow equiv early floorplan signoff clean
+
+# Continuous integration: everything below, in order
+test: model cases bench flow equiv early floorplan
+
+# Reference model and its cases
+model:
+	@echo "test: reference model"
+	$(PYTHON) -m pytest -q model
+
+cases:
+	@echo "test: committed cases match the generator"
+	$(PYTHON) model/gen_cases.py --check
+
+# Lock, design description and testbench at each level
+bench:
+	@for level in $(LEVELS); do \
+	    echo "test: sign-off lock, design and bench of $$level"; \
+	    signoff run signoff/$$level.toml --only lock,design,bench --out $(OUT)/$$level-function; \
+	done
+
+mutants:
+	@for level in $(LEVELS); do \
+	    echo "test: sign-off mutants of $$level"; \
+	    signoff run signoff/$$level.toml --only mutants --out $(OUT)/$$level-mutants; \
+	done
+
+# Layout of both levels as far as the flow goes
+flow:
+	@echo "test: layout flow of both levels"
+	$(MAKE) -C flow slice-place top-place
+
+# Last netlist of each level against the RTL
+equiv: flow
+	@echo "test: equivalence of the placed netlists"
+	$(MAKE) equiv-slice NETLIST=build/flow/slice/place.def
+	$(MAKE) equiv-top NETLIST=build/flow/top/place.def
+
+# Constraints and taps of each placed level
+early: flow
+	@for level in $(LEVELS); do \
+	    echo "test: early sign-off of $$level"; \
+	    signoff run signoff/$$level.toml --early build/flow/$$level/place.def --out $(OUT)/$$level-early; \
+	done
+
+# Floorplan and scan targets of each placed level
+floorplan: flow
+	@for level in $(LEVELS); do \
+	    echo "test: floorplan targets of $$level"; \
+	    openroad -python -no_splash -exit scripts/check_floorplan.py $$level \
+	        build/flow/$$level/place.def build/flow/$$level/floorplan.def; \
+	done
+
+# Whole sign-off of every level, the slice first
+signoff:
+	$(MAKE) -C flow slice-place top-place
+	signoff run signoff/slice.toml
+	signoff run signoff/top.toml
+
+clean:
+	rm -rf build/ci build/flow build/equiv
