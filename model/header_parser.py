@@ -10,9 +10,8 @@ PROTO_TCP = 6
 PROTO_UDP = 17
 VXLAN_PORT = 4789
 
-# Key widths as listed for conditions 0 to 9. Condition 4 is listed as 111
-# bits although its fields add up to 110, so its top bit is always 0.
-KEY_WIDTHS = (97, 27, 258, 51, 111, 130, 130, 26, 26, 23)
+# Key widths of conditions 0 to 9
+KEY_WIDTHS = (97, 27, 258, 51, 110, 130, 130, 26, 26, 23)
 MAX_CONDITIONS = len(KEY_WIDTHS)
 
 

@@ -300,6 +300,14 @@ def test_microbursts_across_windows():
     assert words[3] == (5001 & 0xFFFFFF) << 40 | 4
 
 
+def test_microburst_sum_before_wrap():
+    # The windowed byte count wraps to 100, but the unwrapped sum crosses the threshold
+    record = model.StatsRecord(window_bytes=(1 << 40) - 100, window_index=5)
+    record.update(5 << 10 | 7, 200, window_shift=10, jitter_shift=0, threshold=(1 << 40) - 50)
+    assert record.window_bytes == 100
+    assert record.microbursts == 1
+
+
 def test_snapshot_with_clear():
     top = model.ArborgTop()
     for arrival in (10, 20, 40):
