@@ -7,8 +7,8 @@ from header_parser import (KEY_WIDTHS, MAX_CONDITIONS, WINDOW_BYTES, condition_k
 
 __all__ = [
     "KEY_WIDTHS", "MAX_CONDITIONS", "WINDOW_BYTES", "condition_keys", "header_keys",
-    "parse_header", "hash_column", "key_hash", "split_hash", "Result", "SliceTables",
-    "SliceRegisters", "StatsRecord", "ArborgTop",
+    "parse_header", "hash_column", "invert_columns", "hash_preimage", "key_hash", "split_hash",
+    "Result", "SliceTables", "SliceRegisters", "StatsRecord", "ArborgTop",
 ]
 
 HASH_BITS = 22
@@ -30,14 +30,52 @@ ERROR = "ERROR"
 
 # Hash columns
 
+HASH_SEED = 0x16C3C5
+HASH_FEEDBACK = 0x3197EF
+
+
 def hash_column(i):
-    column = 1
+    column = HASH_SEED
     for _ in range(i):
         carry = column >> (HASH_BITS - 1) & 1
         column = (column << 1) & HASH_MASK
         if carry:
-            column ^= 0x000003
+            column ^= HASH_FEEDBACK
     return column
+
+
+def invert_columns(columns):
+    """Invert a square matrix over GF(2), given as its columns.
+
+    Entry j of the result is the set of columns whose XOR is bit j alone.
+    Raise ValueError when the columns are linearly dependent."""
+    width = len(columns)
+    if any(column >> width for column in columns):
+        raise ValueError(f"a column is wider than {width} bits")
+    rows = [(column, 1 << i) for i, column in enumerate(columns)]
+    for bit in range(width):
+        pivot = next((k for k in range(bit, width) if rows[k][0] >> bit & 1), None)
+        if pivot is None:
+            raise ValueError(f"columns are linearly dependent: none is left for bit {bit}")
+        rows[bit], rows[pivot] = rows[pivot], rows[bit]
+        value, combination = rows[bit]
+        for k in range(width):
+            if k != bit and rows[k][0] >> bit & 1:
+                rows[k] = (rows[k][0] ^ value, rows[k][1] ^ combination)
+    return [combination for _, combination in rows]
+
+
+# Build the inverse at import, so a matrix that cannot be solved stops every user at once
+_HASH_INVERSE = invert_columns([hash_column(i) for i in range(HASH_BITS)])
+
+
+def hash_preimage(value):
+    """The key within bits 21:0 whose hash is value."""
+    key = 0
+    for bit, combination in enumerate(_HASH_INVERSE):
+        if value >> bit & 1:
+            key ^= combination
+    return key
 
 
 def _byte_tables(key_bytes):

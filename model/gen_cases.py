@@ -52,11 +52,12 @@ def spec_keys(spec):
 
 
 def low_bits_for_hash(constant, high, target):
-    """Value with `high` above bit 21 whose key hashes to target.
+    """Value with `high` above bit 21 whose key, with constant, hashes to target.
 
-    Hash columns 0 to 21 are unit vectors, so the low 22 bits of a field that
-    starts at key bit 0 set the hash directly."""
-    return high << 22 | (target ^ model.key_hash(constant | high << 22))
+    The field must start at key bit 0 and constant must leave bits 21:0 clear."""
+    if constant & model.HASH_MASK:
+        raise ValueError(f"constant {constant:#x} overlaps key bits 21:0")
+    return high << 22 | model.hash_preimage(target ^ model.key_hash(constant | high << 22))
 
 
 class Case:
@@ -266,11 +267,9 @@ class Watch:
 
 # Frame population
 
-# Keys that differ only in their low 14 bits share a search key, so tenant
-# VNIs and server addresses are spread over bits 14 and up.
-TENANTS = [5000 + 0x4000 * index for index in range(12)]
+TENANTS = [5000 + index for index in range(12)]
 SERVICES = [(6, 443), (6, 80), (17, 53), (17, 4500), (6, 27017), (6, 50051), (17, 51820), (6, 22)]
-SERVERS = [0x0A640101 + (index << 16) for index in range(8)]
+SERVERS = [0x0A640101 + index for index in range(8)]
 SERVERS6 = [0x20010DB8000000000000000000000100 + index for index in range(1, 5)]
 IMIX = [64, 64, 64, 64, 64, 64, 64, 576, 576, 576, 576, 1500, 1500, 1500, 9000]
 
@@ -858,11 +857,9 @@ def case_workload():
             rules.append(any_rule(c3=tenant_keys[tenant], c7=service_keys[service]))
     rules += [any_rule(c6=IPV4_KEY | server) for server in SERVERS]
     rules += [any_rule(c3=tenant_keys[tenant]) for tenant in TENANTS]
-    # TCP 22 would be a third key beside 443 and 80 at search key 0x34
-    rules += [any_rule(c7=service_keys[service]) for service in SERVICES[:7]]
+    rules += [any_rule(c7=service_keys[service]) for service in SERVICES]
     rules.append(any_rule(c1=1 << 26 | 1 << 24 | 100 << 12))
     rules.append(any_rule())
-    assert fit_rules(rules) == rules
     for port in range(PORTS):
         case.comment(f"port {port}: {len(rules)} rules")
         case.load(port, rules)

@@ -1,5 +1,8 @@
 # Reference model unit tests
 
+import collections
+import random
+
 import pytest
 
 import arborg_model as model
@@ -31,11 +34,15 @@ def keys_of(frame, length, conditions=10):
 
 # Hash
 
+VNI_KEY = 1 << 50 | 0x11 << 42 | 1 << 41 | 4789 << 25 | 1 << 24
+TCP_KEY = 1 << 25 | 6 << 17 | 1 << 16
+
+
 def test_hash_columns_of_first_bits():
-    print("checking hash columns 0 to 64")
-    expected = {0: 0x000001, 1: 0x000002, 13: 0x002000, 21: 0x200000, 22: 0x000003,
-                23: 0x000006, 41: 0x180000, 42: 0x300000, 43: 0x200003, 44: 0x000005,
-                63: 0x280000, 64: 0x100003}
+    print("checking hash columns 0 to 23")
+    # Columns 3 and 23 were worked by hand from columns 2 and 22
+    expected = {0: 0x16C3C5, 1: 0x2D878A, 2: 0x2A98FB, 3: 0x24A619, 21: 0x1F5A27,
+                22: 0x3EB44E, 23: 0x0CFF73}
     for i, column in expected.items():
         assert model.hash_column(i) == column, f"column {i}"
         assert model.key_hash(1 << i) == column, f"key bit {i}"
@@ -43,14 +50,55 @@ def test_hash_columns_of_first_bits():
 
 def test_hash_of_keys():
     assert model.key_hash(0) == 0
-    assert model.key_hash(1 << 22 | 1) == 0x000002
+    assert model.key_hash(1 << 22 | 1) == 0x3EB44E ^ 0x16C3C5
     # Condition 7 key: inner IPv4, TCP, destination port 443
-    assert model.key_hash(1 << 25 | 6 << 17 | 1 << 16 | 443) == 0x0D01A3
-    assert model.split_hash(0x0D01A3) == (0x34, 0x01A3)
+    assert model.key_hash(TCP_KEY | 443) == 0x24D547
+    assert model.split_hash(0x24D547) == (0x93, 0x1547)
     # Condition 3 key: IPv4, UDP 4789, VNI 5000
-    assert model.key_hash(1 << 50 | 0x11 << 42 | 1 << 41 | 4789 << 25 | 1 << 24 | 5000) == 0x29AC28
-    # Outer Ethernet present with no tags lands on search key 0
-    assert model.split_hash(model.key_hash(1 << 26)) == (0x00, 0x0030)
+    assert model.key_hash(VNI_KEY | 5000) == 0x3CC0AD
+
+
+def test_hash_tables_match_column_sum():
+    print("checking the byte tables against a bit-by-bit column sum")
+    rng = random.Random(7)
+    for width in KEY_WIDTHS:
+        key = rng.getrandbits(width) | 1 << (width - 1)
+        expected = 0
+        for i in range(width):
+            if key >> i & 1:
+                expected ^= model.hash_column(i)
+        assert model.key_hash(key) == expected, f"{width}-bit key {key:#x}"
+
+
+def test_low_order_fields_fill_buckets_evenly():
+    print("checking that 12-bit fields spread over all 256 search keys")
+    for name, base in (("VNI", VNI_KEY), ("TCP port", TCP_KEY), ("IPv4 host", 1 << 129 | 0x0A640000)):
+        counts = collections.Counter(model.key_hash(base | low) >> 14 for low in range(4096))
+        assert len(counts) == 256 and set(counts.values()) == {16}, name
+
+    # Every run of 12 adjacent key bits must reach all search keys
+    columns = [model.hash_column(i) >> 14 for i in range(max(KEY_WIDTHS))]
+    for start in range(len(columns) - 11):
+        reached = {0}
+        for column in columns[start:start + 12]:
+            reached |= {value ^ column for value in reached}
+        assert len(reached) == 256, f"key bits {start} to {start + 11}"
+
+
+def test_hash_preimage():
+    rng = random.Random(11)
+    for value in [0, 1, 0x3FFFFF, 0x004000] + [rng.getrandbits(22) for _ in range(200)]:
+        key = model.hash_preimage(value)
+        assert key >> 22 == 0 and model.key_hash(key) == value, f"{value:#x}"
+
+
+def test_invert_columns_rejects_dependent_columns():
+    # Column 2 is the sum of columns 0 and 1
+    with pytest.raises(ValueError, match="linearly dependent"):
+        model.invert_columns([0b001, 0b010, 0b011])
+    with pytest.raises(ValueError, match="wider"):
+        model.invert_columns([0b001, 0b110])
+    assert model.invert_columns([0b011, 0b010]) == [0b11, 0b10]
 
 
 # Parsing
@@ -163,8 +211,9 @@ def test_lookup_ways_and_wildcard():
 
 
 def test_absent_key_against_one_key_word_at_search_key_0():
+    key = model.hash_preimage(0x0030)
     compiler = RuleCompiler(1)
-    writes = compiler.compile([(1 << 26,), (ANY,)])
+    writes = compiler.compile([(key,), (ANY,)])
     top = model.ArborgTop(1)
     for step in host_steps(0, writes):
         if step[0] == "W":
@@ -185,8 +234,8 @@ def test_match_and_priority():
 
 def test_compiler_loading_rules():
     # Two keys with search key 0 share a bucket, and ANY rules reach every vector
-    key_a, key_b = 1 << 26, 1 << 24 | 1
-    assert model.split_hash(model.key_hash(key_b))[0] == 0
+    key_a, key_b = model.hash_preimage(0x0030), model.hash_preimage(0x0011)
+    assert model.split_hash(model.key_hash(key_b)) == (0, 0x0011)
     compiler = RuleCompiler(2)
     writes = compiler.compile([(key_a, ANY), (key_b, ANY), (ANY, 5)])
     kinds = [(w.table, w.condition) for w in writes if isinstance(w, TableWrite)]
@@ -199,7 +248,7 @@ def test_compiler_loading_rules():
 
 
 def test_compiler_adds_second_key_vector_first():
-    key_a, key_b = 1 << 26, 1 << 24 | 1
+    key_a, key_b = model.hash_preimage(0x0030), model.hash_preimage(0x0011)
     compiler = RuleCompiler(1)
     first = compiler.compile([(key_a,)])
     word = next(w.address for w in first if w.table == model.VECTOR_TABLE)
@@ -222,14 +271,16 @@ def test_compiler_rejects_full_bucket_and_alias():
         RuleCompiler(1).compile([(key,) for key in keys])
     with pytest.raises(RuleError):
         RuleCompiler(1).compile([(key,) for key in range(129)])
-    # Bits 22 and 0 and 1 hash alike, as x^22 = x + 1
-    with pytest.raises(RuleError):
-        RuleCompiler(1).compile([(1 << 22,), (0b11,)])
+    # Key bit 22 alone and a key below bit 22 with the same hash
+    alias = model.hash_preimage(model.hash_column(22))
+    assert alias != 1 << 22
+    with pytest.raises(RuleError, match="share search key"):
+        RuleCompiler(1).compile([(1 << 22,), (alias,)])
 
 
 def test_shared_word_tags_differ():
     # Search keys 1, 2, 4 and 8 with tags 1, 2, 4 and 8
-    keys = [1 << 14 | 1, 1 << 15 | 2, 1 << 16 | 4, 1 << 17 | 8]
+    keys = [model.hash_preimage(bit << 14 | bit) for bit in (1, 2, 4, 8)]
     writes = RuleCompiler(1, share_words=True).compile([(key,) for key in keys])
     top = model.ArborgTop(1)
     for step in host_steps(0, writes):
