@@ -42,6 +42,9 @@ EQUIV_COMMON_ARGS = --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) \
 # Gate swapped in the copy for the check that must fail
 EQUIV_FAULT ?= XOR2x2 XNOR2x2
 
+# Keep the including Makefile's default goal
+equiv_default_goal := $(.DEFAULT_GOAL)
+
 .PHONY: equiv-slice equiv-top equiv-slice-fault equiv-top-fault equiv-netlist-given
 
 equiv-netlist-given:
@@ -62,3 +65,5 @@ equiv-slice-fault: equiv-netlist-given
 equiv-top-fault: equiv-netlist-given
 	@$(EQUIV_PROVE) $(EQUIV_TOP_ARGS) $(EQUIV_COMMON_ARGS) --netlist $(NETLIST) \
 	    --work $(EQUIV_OUT)/top_fault --fault "$(EQUIV_FAULT)" $(EQUIV_TOP_RTL)
+
+.DEFAULT_GOAL := $(equiv_default_goal)
