@@ -330,11 +330,49 @@ run.
 Size
 ----
 
-The planned size is about 60,000 cells in a slice and 30,000 in the top plus
-about 4,900 port buffers, 270,000 in all. The sign-off size check allows 1.5
-times the locked counts of 80,000 and 40,000. ``NUM_CONDITIONS`` is set to the
-value within 3 to 10 that comes nearest the planned size at the first
-synthesis; the counts and the choice are recorded in runs.
+The plan's first estimate was about 60,000 cells in a slice and 30,000 in the
+top plus about 4,900 port buffers, 270,000 in all, with eight conditions. The
+first synthesis of the slice at the slow corner gave far fewer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_CONDITIONS``
+     - Cells
+     - Registers
+     - Area with memories
+     - Memories
+   * - 8
+     - 27,172
+     - 7,708
+     - 17,250 um\ :sup:`2`
+     - 24
+   * - 10
+     - 30,384
+     - 8,474
+     - 21,021 um\ :sup:`2`
+     - 30
+   * - Plan
+     - 60,000
+     - 11,000
+     - 21,650 um\ :sup:`2`
+     - 24
+
+``NUM_CONDITIONS`` is set to 10, the value within 3 to 10 that comes nearest the
+planned size: its cell count is nearest, and its area with memories is within
+3% of the plan's. Even so the slice has about half the planned cells, because
+the extractor's realignment and the hashes map to fewer cells than the plan
+assumed, so the planned size is corrected to about 30,000 cells and 30
+memories a slice, and 148 memories in all. The function is neither padded nor
+cut to reach a size. The sign-off size check keeps the locked counts of 80,000
+and 40,000, whose ceilings lie far above these figures.
+
+At 10 conditions a memory column would stack five vector and five tag
+memories, 264 um, so the tag memories move to the address-table column at the
+extractor's east side, which then holds 20 of the small memories. Each memory
+column holds five vector memories (column L lookups 0 to 4, column R lookups 5
+to 9), 234 um in a core about 238 um tall, so they are stacked with gaps of
+about 1 um; their pins all lie on one side, so nothing is routed between them.
 
 Integration
 -----------

@@ -1,7 +1,7 @@
 // Classification slice
 
 module arborg_slice #(
-  parameter int NUM_CONDITIONS = 8
+  parameter int NUM_CONDITIONS = 10
 ) (
   input  logic          clk_core,
   input  logic          rst_n,
