@@ -45,11 +45,7 @@ module arborg_extractor #(
     return fields;
   endfunction
 
-  function automatic logic [5:0] ip_dscp(logic [9:0] traffic, logic ipv6);
-    return ipv6 ? traffic[9:4] : traffic[5:0];
-  endfunction
-
-  // Edge at which a condition's hash is first registered
+  // Give the edge that first registers each condition's hash
   function automatic int hash_edge(int condition);
     case (condition)
       0, 1:    return 1;
@@ -60,7 +56,7 @@ module arborg_extractor #(
     endcase
   endfunction
 
-  // Input register
+  // Register the header
   logic              in_valid_q;
   logic [0:127][7:0] in_data_q;
   logic [63:0]       in_meta_q;
@@ -71,7 +67,7 @@ module arborg_extractor #(
     in_meta_q  <= hdr_meta;
   end
 
-  // Valid and metadata beside the header
+  // Carry valid and metadata beside the header
   logic [6:1]  valid_q;
   logic [63:0] meta_q [1:6];
 
@@ -106,7 +102,7 @@ module arborg_extractor #(
   logic        tag_second;
   logic [1:0]  tag_count;
   logic [15:0] outer_type;
-  logic [7:0]  outer_version;
+  logic [7:0]  outer_first_byte;
   logic        eth_present;
   logic        ipv4_fits;
   logic        ipv6_fits;
@@ -125,36 +121,36 @@ module arborg_extractor #(
   // Compare the frame length with each header end, tags included
   always_comb begin
     if (tag_second) begin
-      tag_count     = 2'd2;
-      outer_type    = in_data_q[20:21];
-      outer_version = in_data_q[22];
-      eth_present   = frame_length >= 16'd22;
-      ipv4_fits     = frame_length >= 16'd42;
-      ipv6_fits     = frame_length >= 16'd62;
+      tag_count        = 2'd2;
+      outer_type       = in_data_q[20:21];
+      outer_first_byte = in_data_q[22];
+      eth_present      = frame_length >= 16'd22;
+      ipv4_fits        = frame_length >= 16'd42;
+      ipv6_fits        = frame_length >= 16'd62;
     end else if (tag_first) begin
-      tag_count     = 2'd1;
-      outer_type    = in_data_q[16:17];
-      outer_version = in_data_q[18];
-      eth_present   = frame_length >= 16'd18;
-      ipv4_fits     = frame_length >= 16'd38;
-      ipv6_fits     = frame_length >= 16'd58;
+      tag_count        = 2'd1;
+      outer_type       = in_data_q[16:17];
+      outer_first_byte = in_data_q[18];
+      eth_present      = frame_length >= 16'd18;
+      ipv4_fits        = frame_length >= 16'd38;
+      ipv6_fits        = frame_length >= 16'd58;
     end else begin
-      tag_count     = 2'd0;
-      outer_type    = in_data_q[12:13];
-      outer_version = in_data_q[14];
-      eth_present   = frame_length >= 16'd14;
-      ipv4_fits     = frame_length >= 16'd34;
-      ipv6_fits     = frame_length >= 16'd54;
+      tag_count        = 2'd0;
+      outer_type       = in_data_q[12:13];
+      outer_first_byte = in_data_q[14];
+      eth_present      = frame_length >= 16'd14;
+      ipv4_fits        = frame_length >= 16'd34;
+      ipv6_fits        = frame_length >= 16'd54;
     end
   end
 
-  assign outer_ipv4 = outer_type == TYPE_IPV4 && outer_version[7:4] == 4'd4 &&
-                      outer_version[3:0] >= 4'd5 && ipv4_fits;
-  assign outer_ipv6 = outer_type == TYPE_IPV6 && outer_version[7:4] == 4'd6 && ipv6_fits;
+  assign outer_ipv4 = outer_type == TYPE_IPV4 && outer_first_byte[7:4] == 4'd4 &&
+                      outer_first_byte[3:0] >= 4'd5 && ipv4_fits;
+  assign outer_ipv6 = outer_type == TYPE_IPV6 && outer_first_byte[7:4] == 4'd6 && ipv6_fits;
 
   // Size the IP header from the type alone, since a wrong size only
   // misplaces headers that are absent anyway.
-  assign outer_words = (outer_type == TYPE_IPV6) ? 4'd10 : outer_version[3:0];
+  assign outer_words = (outer_type == TYPE_IPV6) ? 4'd10 : outer_first_byte[3:0];
 
   // Hash conditions 0 and 1
   arborg_hash #(.WIDTH(97)) u_hash0 (
@@ -263,7 +259,7 @@ module arborg_extractor #(
   logic        vxlan_present;
   logic        inner_tag;
   logic [15:0] inner_type;
-  logic [7:0]  inner_version;
+  logic [7:0]  inner_first_byte;
   logic        inner_eth_present;
   logic        inner_ipv4;
   logic        inner_ipv6;
@@ -273,18 +269,18 @@ module arborg_extractor #(
                          outer_room_q2 >= 9'sd16;
 
   // Find the inner IP header behind the optional tag
-  assign inner_tag     = is_vlan(overlay_q2[28:29]);
-  assign inner_type    = inner_tag ? overlay_q2[32:33] : overlay_q2[28:29];
-  assign inner_version = inner_tag ? overlay_q2[34] : overlay_q2[30];
+  assign inner_tag        = is_vlan(overlay_q2[28:29]);
+  assign inner_type       = inner_tag ? overlay_q2[32:33] : overlay_q2[28:29];
+  assign inner_first_byte = inner_tag ? overlay_q2[34] : overlay_q2[30];
 
-  // Check inner Ethernet and IP against the bytes left after outer UDP
+  // Check inner Ethernet and IP against the bytes from outer UDP on
   assign inner_eth_present = vxlan_present && outer_room_q2 >= (inner_tag ? 9'sd34 : 9'sd30);
-  assign inner_ipv4        = vxlan_present && inner_type == TYPE_IPV4 && inner_version[7:4] == 4'd4 &&
-                             inner_version[3:0] >= 4'd5 && outer_room_q2 >= (inner_tag ? 9'sd54 : 9'sd50);
-  assign inner_ipv6        = vxlan_present && inner_type == TYPE_IPV6 && inner_version[7:4] == 4'd6 &&
+  assign inner_ipv4        = vxlan_present && inner_type == TYPE_IPV4 && inner_first_byte[7:4] == 4'd4 &&
+                             inner_first_byte[3:0] >= 4'd5 && outer_room_q2 >= (inner_tag ? 9'sd54 : 9'sd50);
+  assign inner_ipv6        = vxlan_present && inner_type == TYPE_IPV6 && inner_first_byte[7:4] == 4'd6 &&
                              outer_room_q2 >= (inner_tag ? 9'sd74 : 9'sd70);
 
-  assign inner_words = (inner_type == TYPE_IPV6) ? 4'd10 : inner_version[3:0];
+  assign inner_words = (inner_type == TYPE_IPV6) ? 4'd10 : inner_first_byte[3:0];
 
   // Hash condition 3: outer protocol, UDP port and VNI
   if (NUM_CONDITIONS > 3) begin : gen_condition3
@@ -331,8 +327,6 @@ module arborg_extractor #(
 
   logic [6:39][7:0]  inner_header;
   ip_fields_t        inner_fields;
-  logic [7:0]        inner_protocol;
-  logic signed [8:0] inner_room;
 
   // Only the ports and the TCP flags are kept.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -340,13 +334,11 @@ module arborg_extractor #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Pick the inner IP header behind the tag
-  assign inner_header   = inner_tag_q3 ? overlay_q3[40:73] : overlay_q3[36:69];
-  assign inner_fields   = ip_fields(inner_header, inner_ipv6_q3);
-  assign inner_protocol = inner_ip_present_q3 ? inner_fields.protocol : 8'd0;
+  assign inner_header = inner_tag_q3 ? overlay_q3[40:73] : overlay_q3[36:69];
+  assign inner_fields = ip_fields(inner_header, inner_ipv6_q3);
 
   // Realign to the inner TCP or UDP header, which starts at byte 50 or later
-  assign inner_l4   = overlay_q3[50:93] << (32 * inner_shift_q3);
-  assign inner_room = outer_room_q3 - signed'(9'(50 + 4 * inner_shift_q3));
+  assign inner_l4 = overlay_q3[50:93] << (32 * inner_shift_q3);
 
   // Hash condition 5: inner source IP
   if (NUM_CONDITIONS > 5) begin : gen_condition5
@@ -372,88 +364,98 @@ module arborg_extractor #(
     assign fresh_hash[6] = inner_ip_present_q3 ? raw_hash : 22'd0;
   end
 
-  logic        inner_ip_present_q4;
-  logic [7:0]  inner_protocol_q4;
-  logic        inner_tcp_q4;
-  logic        inner_udp_q4;
-  logic [15:0] inner_port_q4;
-
-  always_ff @(posedge clk_core) begin
-    inner_ip_present_q4 <= inner_ip_present_q3;
-    inner_protocol_q4   <= inner_protocol;
-    inner_tcp_q4        <= inner_protocol == PROTO_TCP && inner_fields.first_fragment && inner_room >= 9'sd20;
-    inner_udp_q4        <= inner_protocol == PROTO_UDP && inner_fields.first_fragment && inner_room >= 9'sd8;
-    inner_port_q4       <= inner_l4[2:3];
-  end
-
   //--------------------------------------------------------------------------
   // Stage 5: inner TCP or UDP
   //--------------------------------------------------------------------------
 
-  logic inner_l4_present;
+  // Conditions 7 to 9 read the inner transport header
+  if (NUM_CONDITIONS > 7) begin : gen_transport
+    logic [7:0]        inner_protocol;
+    logic signed [8:0] inner_room;
+    logic              inner_ip_present_q4;
+    logic [7:0]        inner_protocol_q4;
+    logic              inner_tcp_q4;
+    logic              inner_udp_q4;
+    logic [15:0]       destination_port_q4;
+    logic              transport_present;
+    logic [25:0]       key7_q5;
 
-  assign inner_l4_present = inner_tcp_q4 || inner_udp_q4;
-
-  // Condition 7: inner protocol and destination port
-  if (NUM_CONDITIONS > 7) begin : gen_condition7
-    logic [25:0] key_q5;
-
-    always_ff @(posedge clk_core) begin
-      key_q5 <= {inner_ip_present_q4, inner_protocol_q4,
-                 inner_l4_present, inner_l4_present ? inner_port_q4 : 16'd0};
-    end
-
-    arborg_hash #(.WIDTH(26)) u_hash (.key(key_q5), .hash(fresh_hash[7]));
-  end
-
-  // Condition 8: inner protocol and source port
-  if (NUM_CONDITIONS > 8) begin : gen_condition8
-    logic [15:0] port_q4;
-    logic [25:0] key_q5;
+    // Check TCP and UDP against the bytes left after the inner IP header
+    assign inner_protocol = inner_ip_present_q3 ? inner_fields.protocol : 8'd0;
+    assign inner_room     = outer_room_q3 - signed'(9'(50 + 4 * inner_shift_q3));
 
     always_ff @(posedge clk_core) begin
-      port_q4 <= inner_l4[0:1];
-      key_q5  <= {inner_ip_present_q4, inner_protocol_q4,
-                  inner_l4_present, inner_l4_present ? port_q4 : 16'd0};
+      inner_ip_present_q4 <= inner_ip_present_q3;
+      inner_protocol_q4   <= inner_protocol;
+      inner_tcp_q4        <= inner_protocol == PROTO_TCP && inner_fields.first_fragment && inner_room >= 9'sd20;
+      inner_udp_q4        <= inner_protocol == PROTO_UDP && inner_fields.first_fragment && inner_room >= 9'sd8;
+      destination_port_q4 <= inner_l4[2:3];
     end
 
-    arborg_hash #(.WIDTH(26)) u_hash (.key(key_q5), .hash(fresh_hash[8]));
-  end
+    assign transport_present = inner_tcp_q4 || inner_udp_q4;
 
-  // Condition 9: outer and inner DSCP and TCP flags
-  if (NUM_CONDITIONS > 9) begin : gen_condition9
-    logic [9:0]  outer_traffic;
-    logic [9:0]  inner_traffic;
-    logic [6:0]  outer_q [1:4];
-    logic [5:0]  inner_dscp_q [3:4];
-    logic [7:0]  flags_q4;
-    logic [22:0] key_q5;
-
-    // Take bits 3:0 of byte 0 and 7:2 of byte 1 of each IP header
-    always_comb begin
-      case (tag_count)
-        2'd2:    outer_traffic = {in_data_q[22][3:0], in_data_q[23][7:2]};
-        2'd1:    outer_traffic = {in_data_q[18][3:0], in_data_q[19][7:2]};
-        default: outer_traffic = {in_data_q[14][3:0], in_data_q[15][7:2]};
-      endcase
-    end
-
-    assign inner_traffic = inner_tag ? {overlay_q2[34][3:0], overlay_q2[35][7:2]}
-                                     : {overlay_q2[30][3:0], overlay_q2[31][7:2]};
-
+    // Condition 7: inner protocol and destination port
     always_ff @(posedge clk_core) begin
-      outer_q[1]      <= (outer_ipv4 || outer_ipv6) ? {1'b1, ip_dscp(outer_traffic, outer_ipv6)} : 7'd0;
-      outer_q[2]      <= outer_q[1];
-      outer_q[3]      <= outer_q[2];
-      outer_q[4]      <= outer_q[3];
-      inner_dscp_q[3] <= (inner_ipv4 || inner_ipv6) ? ip_dscp(inner_traffic, inner_ipv6) : 6'd0;
-      inner_dscp_q[4] <= inner_dscp_q[3];
-      flags_q4        <= inner_l4[13];
-      key_q5          <= {outer_q[4], inner_ip_present_q4, inner_dscp_q[4],
-                          inner_tcp_q4, inner_tcp_q4 ? flags_q4 : 8'd0};
+      key7_q5 <= {inner_ip_present_q4, inner_protocol_q4,
+                  transport_present, transport_present ? destination_port_q4 : 16'd0};
     end
 
-    arborg_hash #(.WIDTH(23)) u_hash (.key(key_q5), .hash(fresh_hash[9]));
+    arborg_hash #(.WIDTH(26)) u_hash7 (.key(key7_q5), .hash(fresh_hash[7]));
+
+    // Condition 8: inner protocol and source port
+    if (NUM_CONDITIONS > 8) begin : gen_condition8
+      logic [15:0] source_port_q4;
+      logic [25:0] key_q5;
+
+      always_ff @(posedge clk_core) begin
+        source_port_q4 <= inner_l4[0:1];
+        key_q5         <= {inner_ip_present_q4, inner_protocol_q4,
+                           transport_present, transport_present ? source_port_q4 : 16'd0};
+      end
+
+      arborg_hash #(.WIDTH(26)) u_hash (.key(key_q5), .hash(fresh_hash[8]));
+    end
+
+    // Condition 9: outer and inner DSCP and TCP flags
+    if (NUM_CONDITIONS > 9) begin : gen_condition9
+      logic [5:0]  outer_dscp;
+      logic [5:0]  inner_dscp;
+      logic [6:0]  outer_q [1:4];
+      logic [5:0]  inner_dscp_q [3:4];
+      logic [7:0]  flags_q4;
+      logic [22:0] key_q5;
+
+      // Take DSCP from the IPv4 type of service or the IPv6 traffic class
+      always_comb begin
+        case (tag_count)
+          2'd2:    outer_dscp = outer_ipv6 ? {in_data_q[22][3:0], in_data_q[23][7:6]} : in_data_q[23][7:2];
+          2'd1:    outer_dscp = outer_ipv6 ? {in_data_q[18][3:0], in_data_q[19][7:6]} : in_data_q[19][7:2];
+          default: outer_dscp = outer_ipv6 ? {in_data_q[14][3:0], in_data_q[15][7:6]} : in_data_q[15][7:2];
+        endcase
+      end
+
+      always_comb begin
+        if (inner_tag) begin
+          inner_dscp = inner_ipv6 ? {overlay_q2[34][3:0], overlay_q2[35][7:6]} : overlay_q2[35][7:2];
+        end else begin
+          inner_dscp = inner_ipv6 ? {overlay_q2[30][3:0], overlay_q2[31][7:6]} : overlay_q2[31][7:2];
+        end
+      end
+
+      always_ff @(posedge clk_core) begin
+        outer_q[1]      <= (outer_ipv4 || outer_ipv6) ? {1'b1, outer_dscp} : 7'd0;
+        outer_q[2]      <= outer_q[1];
+        outer_q[3]      <= outer_q[2];
+        outer_q[4]      <= outer_q[3];
+        inner_dscp_q[3] <= (inner_ipv4 || inner_ipv6) ? inner_dscp : 6'd0;
+        inner_dscp_q[4] <= inner_dscp_q[3];
+        flags_q4        <= inner_l4[13];
+        key_q5          <= {outer_q[4], inner_ip_present_q4, inner_dscp_q[4],
+                            inner_tcp_q4, inner_tcp_q4 ? flags_q4 : 8'd0};
+      end
+
+      arborg_hash #(.WIDTH(23)) u_hash (.key(key_q5), .hash(fresh_hash[9]));
+    end
   end
 
   //--------------------------------------------------------------------------
