@@ -169,7 +169,8 @@ module arborg_extractor #(
   assign fresh_hash[1] = eth_present ? key1_hash : 22'd0;
 
   logic [20:127][7:0] frame_q1;
-  logic [1:0]         tag_count_q1;
+  logic               tag_first_q1;
+  logic               tag_second_q1;
   logic               outer_ip_present_q1;
   logic               outer_ipv6_q1;
   logic [7:0]         available_q1;
@@ -177,7 +178,8 @@ module arborg_extractor #(
 
   always_ff @(posedge clk_core) begin
     frame_q1            <= in_data_q[20:127];
-    tag_count_q1        <= tag_count;
+    tag_first_q1        <= tag_first;
+    tag_second_q1       <= tag_second;
     outer_ip_present_q1 <= outer_ipv4 || outer_ipv6;
     outer_ipv6_q1       <= outer_ipv6;
     available_q1        <= (frame_length > 16'd128) ? 8'd128 : frame_length[7:0];
@@ -202,11 +204,13 @@ module arborg_extractor #(
 
   // Pick the IP header behind the tags
   always_comb begin
-    case (tag_count_q1)
-      2'd2:    outer_header = frame_q1[28:61];
-      2'd1:    outer_header = frame_q1[24:57];
-      default: outer_header = frame_q1[20:53];
-    endcase
+    if (tag_second_q1) begin
+      outer_header = frame_q1[28:61];
+    end else if (tag_first_q1) begin
+      outer_header = frame_q1[24:57];
+    end else begin
+      outer_header = frame_q1[20:53];
+    end
   end
 
   assign outer_fields   = ip_fields(outer_header, outer_ipv6_q1);
