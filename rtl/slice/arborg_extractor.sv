@@ -398,7 +398,7 @@ module arborg_extractor #(
 
     assign transport_present = inner_tcp_q4 || inner_udp_q4;
 
-    // Condition 7: inner protocol and destination port
+    // Hash condition 7: inner protocol and destination port
     always_ff @(posedge clk_core) begin
       key7_q5 <= {inner_ip_present_q4, inner_protocol_q4,
                   transport_present, transport_present ? destination_port_q4 : 16'd0};
@@ -406,7 +406,7 @@ module arborg_extractor #(
 
     arborg_hash #(.WIDTH(26)) u_hash7 (.key(key7_q5), .hash(fresh_hash[7]));
 
-    // Condition 8: inner protocol and source port
+    // Hash condition 8: inner protocol and source port
     if (NUM_CONDITIONS > 8) begin : gen_condition8
       logic [15:0] source_port_q4;
       logic [25:0] key_q5;
@@ -420,7 +420,7 @@ module arborg_extractor #(
       arborg_hash #(.WIDTH(26)) u_hash (.key(key_q5), .hash(fresh_hash[8]));
     end
 
-    // Condition 9: outer and inner DSCP and TCP flags
+    // Hash condition 9: outer and inner DSCP and TCP flags
     if (NUM_CONDITIONS > 9) begin : gen_condition9
       logic [5:0]  outer_dscp;
       logic [5:0]  inner_dscp;
