@@ -70,7 +70,7 @@ module arborg_ahb_fabric (
 
   // Hold write data
   always_ff @(posedge clk_fab) begin
-    if (state == DATA && request_write) begin
+    if (state == DATA) begin
       request_wdata <= ahb_hwdata;
     end
   end

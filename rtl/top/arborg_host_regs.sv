@@ -102,10 +102,8 @@ module arborg_host_regs (
   // Copy the word select to each port. Each copy sits beside its engine, so
   // that the long wire from the bridge ends at a flop and not at a mux.
   always_ff @(posedge clk_core) begin
-    if (access_valid && snap_page) begin
-      for (int port = 0; port < 4; port++) begin
-        snap_select[port] <= snap_word;
-      end
+    for (int port = 0; port < 4; port++) begin
+      snap_select[port] <= snap_word;
     end
   end
 
@@ -118,19 +116,18 @@ module arborg_host_regs (
   end
 
   always_ff @(posedge clk_core) begin
-    if (local_pending && snap_data_read) begin
-      for (int port = 0; port < 4; port++) begin
-        snap_word_data[port] <= snap_words[port][32 * snap_select[port] +: 32];
-      end
+    for (int port = 0; port < 4; port++) begin
+      snap_word_data[port] <= snap_words[port][32 * snap_select[port] +: 32];
     end
   end
 
-  // Hold a local read
+  // Hold a local read. Sample it with the access, so that a refused snapshot
+  // request reports the same busy bit that refused it.
   always_ff @(posedge clk_core) begin
     if (access_valid) begin
-      local_rdata_held <= access_write ? 32'd0 : local_rdata;
+      local_rdata_held <= local_rdata;
       local_error_held <= local_error;
-      snap_data_read <= snap_page && snap_word >= 4'd2 && !access_write;
+      snap_data_read <= snap_page && snap_word >= 4'd2;
       snap_port_held <= snap_port;
       slice_select <= access_addr[9:8];
     end
@@ -138,28 +135,24 @@ module arborg_host_regs (
 
   // Drive the slice configuration bus
   always_ff @(posedge clk_core) begin
-    if (access_valid && slice_page) begin
-      cfg_write <= access_write;
-      cfg_word <= access_addr[7:2];
-      cfg_wdata <= access_wdata;
-    end
+    cfg_write <= access_write;
+    cfg_word <= access_addr[7:2];
+    cfg_wdata <= access_wdata;
   end
 
   assign cfg_addr = {cfg_word, 2'd0};
 
   // Answer the access
   always_ff @(posedge clk_core) begin
-    if (local_returned || slice_returned) begin
-      if (slice_returned) begin
-        response_rdata <= cfg_rdata[slice_select];
-        response_error <= cfg_error[slice_select];
-      end else if (snap_data_read) begin
-        response_rdata <= snap_word_data[snap_port_held];
-        response_error <= local_error_held;
-      end else begin
-        response_rdata <= local_rdata_held;
-        response_error <= local_error_held;
-      end
+    if (slice_returned) begin
+      response_rdata <= cfg_rdata[slice_select];
+      response_error <= cfg_error[slice_select];
+    end else if (snap_data_read) begin
+      response_rdata <= snap_word_data[snap_port_held];
+      response_error <= local_error_held;
+    end else begin
+      response_rdata <= local_rdata_held;
+      response_error <= local_error_held;
     end
   end
 
