@@ -1,0 +1,65 @@
+# Placement with scan chains stitched by location
+
+source flow/common.tcl
+source flow/stitch.tcl
+load_stage scan
+set block [ord::get_db_block]
+
+# Place for timing
+set_routing_layers -signal $routing_layers
+global_placement -timing_driven -density $place_density
+
+# Stitch the chains along the placed flops
+stitch_domains $scan_domains $scan_buffer
+
+# Buffer every port, then place the new cells among the others
+buffer_ports -buffer_cell $port_buffer
+
+# Fence the header port buffers into the column of rows west of the slices
+if {[info exists port_buffer_fence]} {
+    set west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMin] : 1e12}
+    }]]
+    set core [$block getCoreArea]
+    set region [odb::dbRegion_create $block port_buffers]
+    odb::dbBox_create $region [$core xMin] [$core yMin] [expr {$west - round($slice_halo * 1000)}] [$core yMax]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region port_buffers]
+    set fenced 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $port_buffer_fence [$bterm getName]] || [$bterm getNet] eq "NULL"} { continue }
+        foreach iterm [[$bterm getNet] getITerms] {
+            $group addInst [$iterm getInst]
+            incr fenced
+        }
+    }
+    puts "place: $fenced header port buffers fenced west of the slices"
+}
+global_placement -incremental -density $place_density
+
+# Repair slew, load and fanout, which builds the shift enable's buffer tree
+estimate_parasitics -placement
+repair_design
+
+# Size and buffer the late paths, which the placer's own repair leaves short of the clock
+repair_timing -setup -setup_margin $setup_margin
+
+# Legalize
+detailed_placement
+check_placement -verbose
+hook place
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+check_constraints
+report_checks -path_delay max -group_path_count 10 -format end > $results/place_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $results/place_setup_paths.rpt
+report_worst_slack -max
+report_tns
+report_design_area
+set slvt [report_flavours]
+puts [format "place: SLVT share %.1f%%" $slvt]
+
+write_db $results/place.odb
+write_def $results/place.def
+puts "place: written $results/place.def"

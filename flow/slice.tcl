@@ -1,0 +1,31 @@
+# Slice settings by stage
+
+# Floorplan
+set utilization 0.56
+set aspect 1.5
+set core_margin 1.08
+set channel_width 30.0
+set resolver_width 20.0
+set macro_halo 2.0
+set address_table_gap 3.0
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set followpin_layers {M1 M2}
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
+
+# Scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {}
+set scan_domains {clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# Placement
+set port_buffer BUFx2_ASAP7_75t_R
+set place_density 0.68
+set setup_margin 0
+set routing_layers M2-M6

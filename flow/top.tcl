@@ -1,0 +1,36 @@
+# Top settings by stage
+
+# Floorplan
+set core_margin 1.08
+set buffer_column 4.32
+set slice_halo 1.08
+set slice_channel 10.0
+set strip_gap 5.4
+set stats_width 24.0
+set regfile_halo 2.0
+set output_width 27.0
+set corridor_width 15.0
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set followpin_layers {M1 M2}
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set strap_m7 {-width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0}
+set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
+set via_m6_m7 {-cut_pitch {0.34 0.08}}
+
+# Scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {*_sync.*}
+set scan_domains {clk_core {64 65 66 67 68 69 70 71 72 73 74 75 76 77 78} clk_fab {79}}
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# Placement
+set port_buffer BUFx2_ASAP7_75t_R
+set port_buffer_fence hdr*
+set place_density 0.60
+set setup_margin 0
+set routing_layers M2-M7
