@@ -39,6 +39,8 @@ slice_RTL        ?= $(call rtl_of,$(slice_DESIGN))
 slice_BLACKBOXES :=
 slice_BLOCK_LEFS :=
 slice_BLOCK_LIBS :=
+slice_PICTURE_RESOLUTION := 0.25
+slice_PICTURE_SCALE := 100%
 
 top_TOP          := arborg_top
 top_DESIGN       := design.json
@@ -46,6 +48,8 @@ top_RTL          ?= $(call rtl_of,$(top_DESIGN))
 top_BLACKBOXES   := arborg_slice
 top_BLOCK_LEFS   := build/flow/slice/arborg_slice.lef
 top_BLOCK_LIBS   := build/flow/slice/arborg_slice_SS.lib
+top_PICTURE_RESOLUTION := 0.25
+top_PICTURE_SCALE := 50%
 
 LEVELS := slice top
 STAGES := floorplan pdn scan place
@@ -54,6 +58,10 @@ export PLATFORM TECH_LEF CELL_LEFS THREADS HOOKS LAYOUT_DONT_USE
 
 .PHONY: all early clean FORCE slice-abstract $(foreach l,$(LEVELS),$(l)-synth $(addprefix $(l)-,$(STAGES)) $(l)-picture)
 all: slice-place top-place
+
+# Placed databases of both levels, as DEF for the early sign-off run
+early: slice-place top-place
+	@echo "early: build/flow/slice/place.def and build/flow/top/place.def are ready"
 
 # Rules of one level
 define level_rules
@@ -108,8 +116,10 @@ $$($(1)_OUT)/place.def: $$($(1)_OUT)/place.inputs
 
 $$($(1)_OUT)/place.png: $$($(1)_OUT)/place.def $(ROOT)/flow/picture.tcl
 	@echo "$(1): picture"
-	@cd $(ROOT) && PICTURE_DEF=$$($(1)_DIR)/place.def PICTURE=$$($(1)_DIR)/place.png \
+	@cd $(ROOT) && PICTURE_DEF=$$($(1)_DIR)/place.def PICTURE=$$($(1)_DIR)/place.png PICTURE_RESOLUTION=$($(1)_PICTURE_RESOLUTION) \
 	    MACRO_LEFS="$(MEMORY_LEFS) $($(1)_BLOCK_LEFS)" $(VIEW) flow/picture.tcl 2>&1 | tee $$($(1)_DIR)/picture.log
+	@convert $$@ -resize $($(1)_PICTURE_SCALE) -colors 32 PNG8:$$($(1)_OUT)/place_small.png
+	@echo "$(1): small picture in $$($(1)_DIR)/place_small.png"
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 

@@ -56,7 +56,13 @@ report_checks -path_delay max -group_path_count 10 -format end > $results/place_
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $results/place_setup_paths.rpt
 report_worst_slack -max
 report_tns
+report_worst_slack -min
+report_tns -min
 report_design_area
+set cells [llength [lsearch -all -inline -not -regexp [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [[$inst getMaster] isBlock] ? "" : [$inst getName]}
+}] {^$}]]
+puts "place: $cells cells"
 set slvt [report_flavours]
 puts [format "place: SLVT share %.1f%%" $slvt]
 
