@@ -1,5 +1,5 @@
 #!/bin/sh
-# Write a stage's input stamp, touching it only when the content changes
+# Stage input stamp
 set -eu
 stamp=$1
 shift

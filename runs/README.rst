@@ -1,0 +1,138 @@
+Layout runs
+===========
+
+Each row is one run of the flow that decided something, in the order the runs were
+made. Timing is the slow corner (SS) after placement, with ideal clocks, 5% derates and
+25 ps of setup uncertainty, from the placer's own estimate of the wires. Hold is that
+of the placed netlist before any hold repair. Area is standard cells and macros. A
+dash means that the run stopped before the step that gives the figure: no run has
+reached global routing yet, so there is no overflow or DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - s0
+     - slice, stand-in RTL
+     - placement
+     - -368.2
+     - -964,403
+     - -
+     - -
+     - -
+     - 22,418
+     - 
+   * - s1
+     - slice
+     - placement
+     - -600.8
+     - -1,113,527
+     - -
+     - -
+     - -
+     - 23,279
+     - ``slice_reset_budget.rst``
+   * - s2
+     - slice
+     - placement
+     - -306.4
+     - -279,966
+     - -
+     - -
+     - -
+     - 23,290
+     - ``slice_repair_cells.rst``
+   * - s3
+     - slice
+     - placement
+     - -374.5
+     - -840,458
+     - -
+     - -
+     - -
+     - 23,364
+     - ``slice_scan_enable.rst``
+   * - s4
+     - slice
+     - placement
+     - -438.4
+     - -257,443
+     - -
+     - -
+     - -
+     - 23,238
+     - ``slice_repair_timing.rst``
+   * - s5
+     - slice
+     - placement
+     - -57.9
+     - -5,928
+     - -
+     - -
+     - -
+     - 23,366
+     - ``slice_config_budget.rst``
+   * - s6
+     - slice
+     - placement
+     - -4.6
+     - -4.6
+     - -
+     - -
+     - -
+     - 23,247
+     - ``slice_config_budget.rst``
+   * - s7
+     - slice
+     - placement
+     - -29.5
+     - -44.9
+     - 13.8
+     - -
+     - -
+     - 23,274
+     - ``slice_config_budget.rst``
+   * - t1
+     - top
+     - placement
+     - -974.1
+     - -71,511
+     - -
+     - -
+     - -
+     - 177,085
+     - ``top_scan_ports.rst``
+   * - t2
+     - top
+     - placement
+     - -943.1
+     - -23,472
+     - -
+     - -
+     - -
+     - 177,085
+     - ``top_scan_ports.rst``
+   * - t3
+     - top
+     - placement
+     - -252.8
+     - -15,872
+     - 24.3
+     - -
+     - -
+     - 177,117
+     - ``top_config_and_jitter.rst``
+
+Runs s7 and t3 are the flow as committed, on the RTL of the same day, and repeat byte
+for byte from a clean build. ``flow_checks.rst`` records the flow's own constraint
+checks failing on bad inputs. The pictures ``slice_place.png`` and ``top_place.png``
+show the placed layouts of s7 and t3.

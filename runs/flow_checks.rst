@@ -1,0 +1,23 @@
+Flow: constraint checks on bad inputs
+=====================================
+
+Every layout stage reads the constraints through one procedure, which stops the run
+when a constraint names an object that does not exist. The floorplan and placement
+stages also stop when ``check_setup`` finds an unconstrained endpoint or an unclocked
+register. Both checks were run once on a broken copy of the slice's functional
+constraints, through the slice floorplan stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Stage result
+     - Message
+   * - ``res_rule[*]`` misspelled as ``res_rul[*]``
+     - exit 1
+     - ``names an object that does not exist ([WARNING STA-0366] port 'res_rul[*]' not found.)``
+   * - output delays of ``res_*`` removed
+     - exit 1
+     - ``There are 201 unconstrained endpoints.``, then ``check_setup found unconstrained or unclocked logic``
+
+The committed constraints pass both checks at every stage of both levels.

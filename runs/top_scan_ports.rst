@@ -1,0 +1,47 @@
+Top: scan ports in the functional mode
+======================================
+
+The first placement of the top (run t1) missed by 974 ps, and its worst paths ran
+from the scan inputs on the south edge to the slices' ``scan_in`` pins, up to 1 mm
+away, at the functional period::
+
+    u_slice0/scan_in    16 ends worst -974.1 tns -11069.6 from scan_in[4]
+    scan_out            49 ends worst -957.3 tns -23582.7 from u_slice0/scan_out[12]
+
+The scan ports keep their 40% budget in the functional mode, as the specification's
+limits ask, but they change and are sampled only at the tester's 10 ns shift rate and
+reach nothing but SI pins. The functional constraints now give paths from ``scan_in``
+and to ``scan_out`` 13 core cycles for setup, with hold at the launching edge, each
+exception with its reason.
+
+Run t2 then showed the fabric clock's chain: ``scan_in[79]`` had its delay on
+``clk_core`` and feeds only ``clk_fab`` flops, so the crossing bound of one core period
+timed it::
+
+    u_bridge.u_fabric.ahb_hrdata   1 ends worst -943.1 from scan_in[79]
+
+Bit 79 of ``scan_in`` and ``scan_out`` is now on ``clk_fab`` in every mode, since it
+serves the fabric flops' own chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Scan ports
+     - WNS (ps)
+     - TNS (ps)
+   * - t1
+     - single cycle, all on ``clk_core``
+     - -974.1
+     - -71,511
+   * - t2
+     - 13 cycles
+     - -943.1
+     - -23,472
+   * - t3
+     - 13 cycles, bit 79 on ``clk_fab``
+     - -252.8
+     - -15,872
+
+Whether the multicycle paths are true rests on the tester's shift rate. The chain
+shift itself is not simulated here.
