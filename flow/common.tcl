@@ -78,3 +78,12 @@ proc report_flavours {} {
     }
     return [expr {100.0 * [dict get $counts SL] / max($total, 1)}]
 }
+
+# Fail when the SLVT share passes its limit
+proc check_flavours {limit} {
+    set slvt [report_flavours]
+    puts [format "flavours: SLVT share %.1f%%, limit %.1f%%" $slvt $limit]
+    if {$slvt > $limit} {
+        error [format "flavours: SLVT share %.1f%% is over the limit of %.1f%%" $slvt $limit]
+    }
+}

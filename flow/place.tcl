@@ -63,8 +63,7 @@ set cells [llength [lsearch -all -inline -not -regexp [lmap inst [$block getInst
     expr {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [[$inst getMaster] isBlock] ? "" : [$inst getName]}
 }] {^$}]]
 puts "place: $cells cells"
-set slvt [report_flavours]
-puts [format "place: SLVT share %.1f%%" $slvt]
+check_flavours $slvt_limit
 
 write_db $results/place.odb
 write_def $results/place.def

@@ -28,4 +28,5 @@ set scan_buffer BUFx2_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.68
 set setup_margin 0
+set slvt_limit 28.0
 set routing_layers M2-M6

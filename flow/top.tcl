@@ -33,4 +33,5 @@ set port_buffer BUFx2_ASAP7_75t_R
 set port_buffer_fence hdr*
 set place_density 0.60
 set setup_margin 0
+set slvt_limit 28.0
 set routing_layers M2-M7

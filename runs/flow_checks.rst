@@ -20,4 +20,8 @@ constraints, through the slice floorplan stage.
      - exit 1
      - ``There are 201 unconstrained endpoints.``, then ``check_setup found unconstrained or unclocked logic``
 
-The committed constraints pass both checks at every stage of both levels.
+The placement stage also stops when more than 28% of the cells are SLVT. That check was
+run on the placed slice (13.2% SLVT) with its limit lowered to 10%, and stopped with
+``flavours: SLVT share 13.2% is over the limit of 10.0%``.
+
+The committed constraints and both placed levels pass all three checks.
