@@ -1,0 +1,48 @@
+# Top level: four classification slices, statistics strip and host port
+include = "signoff/top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/top/synth.v"
+def = "build/flow/top/final.def"
+gds = "build/flow/top/final.gds"
+
+# Modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/top_capture.sdc"]
+
+# The hardened slice, with its views from the slice's own flow
+[[macro]]
+name = "arborg_slice"
+lef = "build/flow/slice/arborg_slice.lef"
+gds = "build/flow/slice/final.gds"
+lib = { slow = "build/flow/slice/arborg_slice_SS.lib", typical = "build/flow/slice/arborg_slice_TT.lib", fast = "build/flow/slice/arborg_slice_FF.lib" }
+
+# Memories, at both levels, with the project's own models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macro_models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+
+# Scan flops are swapped in and stitched after the floorplan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in layout; the RTL ties the top's own scan outputs low"
