@@ -134,5 +134,5 @@ reached global routing yet, so there is no overflow or DRC count.
 
 Runs s7 and t3 are the flow as committed, on the RTL of the same day, and repeat byte
 for byte from a clean build. ``flow_checks.rst`` records the flow's own constraint
-checks failing on bad inputs. The pictures ``slice_place.png`` and ``top_place.png``
+checks failing on bad inputs, and ``early_signoff.rst`` the sign-off command's early verdicts. The pictures ``slice_place.png`` and ``top_place.png``
 show the placed layouts of s7 and t3.
