@@ -4,8 +4,8 @@
 set utilization 0.56
 set aspect 1.5
 set core_margin 1.08
-set channel_width 30.0
-set resolver_width 20.0
+set channel_width 40.0
+set resolver_width 10.0
 set macro_halo 2.0
 set address_table_gap 3.0
 set tap_distance 25
