@@ -5,8 +5,10 @@ Each row is one run of the flow that decided something, in the order the runs we
 made. Timing is the slow corner (SS) after placement, with ideal clocks, 5% derates and
 25 ps of setup uncertainty, from the placer's own estimate of the wires. Hold is that
 of the placed netlist before any hold repair. Area is standard cells and macros. A
-dash means that the run stopped before the step that gives the figure: no run has
-reached global routing yet, so there is no overflow or DRC count.
+dash means that the run stopped before the step that gives the figure. No run of the
+flow reaches global routing yet. Overflow is given where a trial global route was run
+on the placed database apart from the flow, as the count of overfull gcell edges, and
+no run has a DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -97,10 +99,30 @@ reached global routing yet, so there is no overflow or DRC count.
      - -29.5
      - -44.9
      - 13.8
-     - -
+     - 25,235
      - -
      - 23,274
-     - ``slice_config_budget.rst``
+     - ``slice_channel_width.rst``
+   * - s8
+     - slice
+     - placement
+     - 11.0
+     - 0
+     - 16.7
+     - 13,038
+     - -
+     - 23,228
+     - ``slice_channel_width.rst``
+   * - s9
+     - slice
+     - placement
+     - 6.9
+     - 0
+     - 16.2
+     - 7,405
+     - -
+     - 23,245
+     - ``slice_channel_width.rst``
    * - t1
      - top
      - placement
@@ -131,8 +153,19 @@ reached global routing yet, so there is no overflow or DRC count.
      - -
      - 177,117
      - ``top_config_and_jitter.rst``
+   * - t4
+     - top
+     - placement
+     - -166.0
+     - -9,590
+     - 25.5
+     - -
+     - -
+     - 177,142
+     - ``top_config_and_jitter.rst``
 
-Runs s7 and t3 are the flow as committed, on the RTL of the same day, and repeat byte
-for byte from a clean build. ``flow_checks.rst`` records the flow's own constraint
-checks failing on bad inputs, and ``early_signoff.rst`` the sign-off command's early verdicts. The pictures ``slice_place.png`` and ``top_place.png``
-show the placed layouts of s7 and t3.
+Runs s9 and t4 are the flow as committed, on the RTL of the same day. The top's area
+includes its four slices. ``flow_checks.rst`` records the flow's own constraint checks
+failing on bad inputs, and ``early_signoff.rst`` the sign-off command's early verdicts.
+The pictures ``slice_place.png`` and ``top_place.png`` show the placed layouts of s9 and
+t4.

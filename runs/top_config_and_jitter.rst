@@ -1,15 +1,18 @@
 Top: configuration port and jitter bin
 ======================================
 
-After run t3 the top misses by 253 ps at placement. Every failing endpoint is in one
-of two groups, both in the RTL rather than in the layout.
+After run t3 the top missed by 253 ps at placement, and after t4, on the slice with the
+wider channel, by 166 ps. Nearly every failing endpoint is in one of two groups, both
+in the RTL rather than in the layout. The rest are 9 endpoints of the host registers'
+snapshot path (``snap_word_data``, -40 ps, and ``snap_request``, -16 ps), mostly wire
+and buffers within the strip. The figures below are those of t4.
 
 Configuration port
 ------------------
 
 The host registers that drive ``cfg_*`` serve all four slices, and the placer puts them
 near the middle of the strip, between the slices they feed. Slice 3's pins are still
-400 to 660 um away, and the slice's own decode needs up to 484 ps after its pin, so
+440 to 620 um away, and the slice's own decode needs up to 410 ps after its pin, so
 both halves of the path do not fit in one cycle. The layout tool's failing-path list
 (``tools/logs/top_place_failing.tsv``) gives the split:
 
@@ -24,28 +27,28 @@ both halves of the path do not fit in one cycle. The layout tool's failing-path 
      - Distance (um)
    * - ``u_slice3/cfg_wdata``
      - ``u_host_regs.cfg_wdata``
-     - -252.8
-     - 302
+     - -166.0
+     - 331
+     - 503
      - 620
-     - 660
+   * - ``u_host_regs.response_rdata``
+     - ``u_slice3/cfg_rdata``
+     - -119.9
+     - 38
+     - 462
+     - 574
    * - ``u_slice3/cfg_addr``
      - ``u_host_regs.cfg_word``
-     - -206.0
-     - 474
-     - 395
-     - 403
+     - -111.9
+     - 404
+     - 374
+     - 444
    * - ``u_slice0/cfg_addr``
      - ``u_host_regs.cfg_word``
-     - -195.9
-     - 484
-     - 375
-     - 533
-   * - ``u_host_regs.response_rdata``
-     - ``u_slice0/cfg_rdata``
-     - -177.5
-     - 31
-     - 553
-     - 436
+     - -94.0
+     - 410
+     - 348
+     - 500
 
 The fix is a register stage for the configuration port and its read data beside each
 slice, in the top's RTL, or one at the slice's pins. The bridge waits for the
@@ -55,9 +58,9 @@ budget can rise from 35%.
 Jitter bin
 ----------
 
-Each port's ``u_jitter.bin`` misses by 86 to 127 ps from ``u_arrival.write_words`` and
-``u_arrival.previous_gap``. The path is 23 gates and 685 ps of logic within 18 um, so it
-is depth and not wire: the gap difference, its absolute value and the log2 bin search
+Each port's ``u_jitter.bin`` misses by 111 to 128 ps from ``u_arrival.write_words``
+(86 to 127 ps in t3). The path is 21 or 22 gates and up to 695 ps of logic within 18 to
+29 um, so it is depth and not wire: the gap difference, its absolute value and the log2 bin search
 in one cycle. The synthesis estimate names the same path. It needs the RTL to move the
 absolute value or the bin search a stage later, as the plan did for the gap itself.
 
