@@ -27,13 +27,13 @@ module arborg_ahb_master
   ahb_transfer pending[$];
   ahb_transfer address_item;
   ahb_transfer data_item;
-  bit data_ours;
+  bit data_ours = 1'b0;
   bit other_ready = 1'b1;
   bit bus_ready = 1'b1;
-  bit error_started;
-  int stall_left;
-  longint edge_count;
-  int completed;
+  bit error_started = 1'b0;
+  int stall_left = 0;
+  longint edge_count = 0;
+  int completed = 0;
 
   // Bus multiplexor: the data-phase owner drives HREADY
   assign hready = data_ours ? hreadyout : other_ready;

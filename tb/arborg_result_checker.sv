@@ -24,21 +24,21 @@ module arborg_result_checker
   } expected_t;
 
   expected_t pending[PORTS][$];
-  bit enabled;
+  bit enabled = 1'b0;
   longint muted_edge = -1;
-  int results_checked;
+  int results_checked = 0;
   int min_latency = 1 << 30;
   int max_latency = -1;
 
   // Late result search after a missing one
-  bit late_active[PORTS];
+  bit late_active[PORTS] = '{default: 1'b0};
   longint late_deadline[PORTS];
   expected_t late_expected[PORTS];
 
   // Throughput window
   longint window_first = -1;
   longint window_last = -1;
-  int window_results[PORTS];
+  int window_results[PORTS] = '{default: 0};
 
   function automatic void push(int port, longint edge_sampled, result_t result, string origin);
     expected_t entry;

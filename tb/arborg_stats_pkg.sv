@@ -6,15 +6,15 @@ package arborg_stats_pkg;
   timeprecision 1ps;
 
   class stats_record;
-    bit [61:0] packets;
-    bit [1:0] seen;
-    bit [55:0] bytes;
-    bit [31:0] bursts;
-    bit [39:0] window_bytes;
-    bit [39:0] window_index;
-    bit [47:0] last_arrival;
-    bit [39:0] previous_gap;
-    bit [15:0] jitter_bins[8];
+    bit [61:0] packets = '0;
+    bit [1:0] seen = '0;
+    bit [55:0] bytes = '0;
+    bit [31:0] bursts = '0;
+    bit [39:0] window_bytes = '0;
+    bit [39:0] window_index = '0;
+    bit [47:0] last_arrival = '0;
+    bit [39:0] previous_gap = '0;
+    bit [15:0] jitter_bins[8] = '{default: '0};
 
     function void update(bit [47:0] arrival, bit [15:0] length, int window_shift, int jitter_shift,
                          bit [39:0] threshold);

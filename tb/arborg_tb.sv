@@ -20,11 +20,11 @@ module arborg_tb;
   logic rst_core_n = 1'b1;
   logic ahb_hresetn = 1'b1;
   real core_period_ns = clock_period_plusarg();
-  longint core_edge;
+  longint core_edge = 0;
   longint release_edge = -1000;
-  realtime core_assert_time;
-  realtime core_release_time;
-  realtime fab_release_time;
+  realtime core_assert_time = 0.0;
+  realtime core_release_time = 0.0;
+  realtime fab_release_time = 0.0;
 
   // Header pins
   logic [PORTS-1:0] hdr_valid = '0;
@@ -181,7 +181,7 @@ module arborg_tb;
 
   initial begin : watchdog
     longint limit_us;
-    limit_us = 3000;
+    limit_us = 250;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run is still going after %0d us", limit_us));
@@ -334,7 +334,7 @@ module arborg_tb;
 
   // Bench model of condition 0 lookups and statistics
 
-  int num_conditions;
+  int num_conditions = 0;
   bit [96:0] hit_keys[PORTS][$];
   bit [127:0] hit_vectors[PORTS][$];
   int hit_slots[PORTS][$];
@@ -342,12 +342,12 @@ module arborg_tb;
   bit [27:0] address_image[PORTS][64];
   bit [127:0] wild_first[PORTS];
   bit [127:0] wild_rest[PORTS];
-  bit tables_loaded;
-  int window_shift;
-  int jitter_shift;
-  bit [39:0] threshold;
+  bit tables_loaded = 1'b0;
+  int window_shift = 10;
+  int jitter_shift = 0;
+  bit [39:0] threshold = '0;
   stats_record records[PORTS][128];
-  bit [47:0] arrival[PORTS];
+  bit [47:0] arrival[PORTS] = '{default: '0};
 
   function automatic void model_core_reset();
     for (int p = 0; p < PORTS; p++) begin
@@ -563,6 +563,12 @@ module arborg_tb;
 
   task automatic check_identity();
     bit [31:0] data;
+
+    // Check the bench's own hash against the columns that the specification lists
+    if (hash_column(1) != 22'h2d878a || hash_column(2) != 22'h2a98fb || hash_column(21) != 22'h1f5a27 ||
+        hash_column(22) != 22'h3eb44e)
+      fail("the bench's hash columns differ from the specification's examples");
+
     step("identity and parameters");
     host_expect(TOP_ID, ID_VALUE);
     for (int p = 0; p < PORTS; p++) begin
@@ -603,7 +609,8 @@ module arborg_tb;
   string case_dir = "tests/cases";
   string case_name;
   real best_rate = -1.0;
-  int best_rate_headers;
+  int best_rate_headers = 0;
+  int best_rate_ports = 0;
 
   function automatic int open_case_file(string file_name);
     string path = {case_dir, "/", case_name, "/", file_name};
@@ -704,16 +711,23 @@ module arborg_tb;
     hdr_valid = '0;
     wait_results();
 
-    // Keep the longest step's throughput
+    // Keep the longest step's throughput, over the ports that it drives
     if (traffic.size() > best_rate_headers) begin
+      bit port_used[PORTS] = '{default: 1'b0};
       real rate = 1.0e9;
+      int ports_used = 0;
+      foreach (traffic[i]) port_used[traffic[i].port] = 1'b1;
       for (int p = 0; p < PORTS; p++) begin
         real port_rate = real'(u_check.window_results[p]) / real'(last_cycle - first_cycle + 1);
+        if (!port_used[p]) continue;
+        ports_used++;
         if (port_rate < rate) rate = port_rate;
       end
       best_rate = rate;
       best_rate_headers = traffic.size();
-      $display("%10.1f ns  %s: %s gave %0.3f results per cycle on its slowest port", $realtime, test_name, name, rate);
+      best_rate_ports = ports_used;
+      $display("%10.1f ns  %s: %s gave %0.3f results per cycle on the slowest of its %0d ports", $realtime, test_name,
+               name, rate, ports_used);
     end
     u_check.set_window(-1, -1);
   endtask
@@ -1261,6 +1275,7 @@ module arborg_tb;
     if (u_check.results_checked > 0) $display("FIGURE latency_cycles %0d", u_check.max_latency);
     if (test_name == "workload") begin
       if (best_rate < 0.0) fail("no traffic step measured the throughput");
+      if (best_rate_ports != PORTS) fail($sformatf("the workload drives %0d ports, not %0d", best_rate_ports, PORTS));
       $display("FIGURE headers_per_cycle %0.3f", best_rate);
     end
     $display("BENCH PASS");

@@ -51,21 +51,21 @@ package arborg_tb_pkg;
   class ahb_transfer;
     bit sel = 1'b1;
     bit [1:0] trans = HTRANS_NONSEQ;
-    bit write;
-    bit [31:0] addr;
+    bit write = 1'b0;
+    bit [31:0] addr = '0;
     bit [2:0] size = 3'd2;
-    bit [31:0] wdata;
-    realtime not_before;
-    int stall_cycles;
-    bit expect_quiet;
+    bit [31:0] wdata = '0;
+    realtime not_before = 0.0;
+    int stall_cycles = 0;
+    bit expect_quiet = 1'b0;
 
-    bit done;
-    bit error;
-    bit aborted;
-    bit [31:0] rdata;
-    int waits;
+    bit done = 1'b0;
+    bit error = 1'b0;
+    bit aborted = 1'b0;
+    bit [31:0] rdata = '0;
+    int waits = 0;
     longint addr_edge = -1;
-    realtime addr_time;
+    realtime addr_time = 0.0;
 
     function string describe();
       return $sformatf("%s 0x%03h%s (htrans %0d, hsize %0d, hsel %0d)", write ? "write" : "read", addr,
@@ -87,13 +87,22 @@ package arborg_tb_pkg;
     $fatal(1, "%s", message);
   endfunction
 
-  // Hash column i is x^i modulo x^22 + x + 1
+  // Hash matrix
+  localparam bit [21:0] HASH_FIRST_COLUMN = 22'h16c3c5;
+  localparam bit [21:0] HASH_FEEDBACK = 22'h3197ef;
+
+  function automatic bit [21:0] hash_column(int i);
+    bit [21:0] column = HASH_FIRST_COLUMN;
+    repeat (i) column = {column[20:0], 1'b0} ^ (column[21] ? HASH_FEEDBACK : 22'h0);
+    return column;
+  endfunction
+
   function automatic bit [21:0] key_hash(bit [257:0] key, int width);
-    bit [21:0] column = 22'h1;
+    bit [21:0] column = HASH_FIRST_COLUMN;
     bit [21:0] hash = '0;
     for (int i = 0; i < width; i++) begin
       if (key[i]) hash ^= column;
-      column = {column[20:0], 1'b0} ^ (column[21] ? 22'h3 : 22'h0);
+      column = {column[20:0], 1'b0} ^ (column[21] ? HASH_FEEDBACK : 22'h0);
     end
     return hash;
   endfunction
