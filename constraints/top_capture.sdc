@@ -37,17 +37,21 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set fabric_clock [at_mean_arrival clk_fab]
 
-# Core-side ports
-set core_inputs [get_ports {hdr*_valid hdr*_data[*] hdr*_meta[*] scan_en scan_mode scan_in[*]}]
-set core_outputs [get_ports {res*_valid res*_hit res*_rule[*] res*_match[*] scan_out[*]}]
+# Core-side ports, leaving scan bit 79 to the fabric clock since it serves the fabric flops' own chain
+set core_inputs [get_ports {hdr*_valid hdr*_data[*] hdr*_meta[*] scan_en scan_mode}]
+set core_outputs [get_ports {res*_valid res*_hit res*_rule[*] res*_match[*]}]
+for {set bit 0} {$bit < 79} {incr bit} {
+    lappend core_inputs [get_ports "scan_in\[$bit\]"]
+    lappend core_outputs [get_ports "scan_out\[$bit\]"]
+}
 set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
-# Host port
-set host_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready ahb_hresetn}]
-set host_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+# Host port and the fabric scan chain
+set host_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready ahb_hresetn scan_in[79]}]
+set host_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[79]}]
 set_input_delay {*}$fabric_clock -max [expr {0.40 * $fabric_period}] $host_inputs
 set_input_delay {*}$fabric_clock -min 0 $host_inputs
 set_output_delay {*}$fabric_clock -max [expr {0.40 * $fabric_period}] $host_outputs

@@ -55,12 +55,21 @@ set_input_delay {*}$fabric_clock -min 0 $host_inputs
 set_output_delay {*}$fabric_clock -max [expr {0.40 * $fabric_period}] $host_outputs
 set_output_delay {*}$fabric_clock -min 0 $host_outputs
 
-# Scan ports
-set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $scan_inputs
-set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+# Scan ports, with bit 79 on the fabric clock since it serves the fabric flops' own chain
+set core_scan_inputs [get_ports {scan_en scan_mode}]
+set core_scan_outputs {}
+for {set bit 0} {$bit < 79} {incr bit} {
+    lappend core_scan_inputs [get_ports "scan_in\[$bit\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$bit\]"]
+}
+set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$fabric_clock -max [expr {0.40 * $fabric_period}] [get_ports {scan_in[79]}]
+set_input_delay {*}$fabric_clock -min 0 [get_ports {scan_in[79]}]
+set_output_delay {*}$fabric_clock -max [expr {0.40 * $fabric_period}] [get_ports {scan_out[79]}]
+set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[79]}]
 
 # Scan inputs change only at the tester's 10 ns shift rate and reach nothing but SI pins, so they get 13 core cycles
 set_multicycle_path -setup 13 -from [get_ports {scan_in[*]}]
