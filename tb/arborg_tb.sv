@@ -732,7 +732,7 @@ module arborg_tb;
     u_check.set_window(-1, -1);
   endtask
 
-  // Run one host step, and return 0 when the line is not one
+  // Run one host step, and clear handled when the line is not one
   task automatic host_step(string line, string where, output bit handled);
     string op;
     string direction;
