@@ -412,13 +412,13 @@ module arborg_tb;
       // Half the misses share a search key with a loaded key and differ only in the tag
       while (miss_keys[p].size() < MISS_KEYS_PER_PORT) begin
         bit [96:0] key = random_key();
-        bit shared = search_key_used(p, search_key(key));
+        bit same_bucket = search_key_used(p, search_key(key));
         bit duplicate = 1'b0;
         for (int k = 0; k < hit_keys[p].size(); k++)
           if (search_key(hit_keys[p][k]) == search_key(key) && reference_tag(hit_keys[p][k]) == reference_tag(key))
             duplicate = 1'b1;
         if (duplicate || search_key(key) == 0) continue;
-        if (shared == (miss_keys[p].size() < MISS_KEYS_PER_PORT / 2)) miss_keys[p].push_back(key);
+        if (same_bucket == (miss_keys[p].size() < MISS_KEYS_PER_PORT / 2)) miss_keys[p].push_back(key);
       end
     end
   endfunction
