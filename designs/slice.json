@@ -51,7 +51,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=parse",
+      "+test=random",
+      "+test=load",
+      "+test=stats",
+      "+test=review",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=ahb"
     ]
   },
   "spec": "doc/specification.rst",
