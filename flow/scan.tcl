@@ -27,12 +27,14 @@ foreach inst [$block getInsts] {
     set twin [$db findMaster "[dict get $scan_flop_map $plain]_ASAP7_75t_$flavour"]
     if {$twin eq "NULL"} { error "scan: no scan twin for $master" }
 
-    # Rebuild the flop under its own name, since the scan twin has more pins than the plain flop
+    # Rebuild the flop under its own name and in its own group, since the scan twin has more pins
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {CLK D QN} { lappend nets $pin [[$inst findITerm $pin] getNet] }
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} { $group addInst $inst }
     foreach {pin net} $nets {
         if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
     }
