@@ -163,6 +163,16 @@ no run has a DRC count.
      - -
      - 177,142
      - ``top_config_and_jitter.rst``
+   * - t5
+     - top
+     - placement
+     - -1,732.5
+     - -132,293
+     - 24.6
+     - -
+     - -
+     - 177,104
+     - ``top_host_region.rst``
 
 Runs s9 and t4 are the flow as committed, on the RTL of the same day. The top's area
 includes its four slices. ``flow_checks.rst`` records the flow's own constraint checks
