@@ -171,7 +171,7 @@ no run has a DRC count.
      - 24.6
      - -
      - -
-     - 177,104
+     - 177,196
      - ``top_host_region.rst``
 
 Runs s9 and t4 are the flow as committed, on the RTL of the same day. The top's area
