@@ -1,5 +1,5 @@
-Flow: constraint checks on bad inputs
-=====================================
+Constraint checks of the flow on bad inputs
+===========================================
 
 Every layout stage reads the constraints through one procedure, which stops the run
 when a constraint names an object that does not exist. The floorplan and placement

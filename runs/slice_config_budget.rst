@@ -1,5 +1,5 @@
-Slice: budget of the configuration port
-=======================================
+Budget of the slice's configuration port
+========================================
 
 After run s5 every failing path started at a ``cfg_*`` input. The slice returns
 ``cfg_rdata`` registered at the edge that samples the access, so the address decode and
@@ -12,7 +12,7 @@ the read multiplexer of some 50 words sit between the pins and the registers, an
      15.7  744.3 ^ remap8685/Y (NAND3x2_ASAP7_75t_SL)
     -57.9   slack (VIOLATED)
 
-The budget now follows from the top: the bridge's core-side registers drive the
+The budget now follows from the top. The bridge's core-side registers drive the
 configuration port over buffered wire, and 35% of the period (259 ps) is taken for that
 clock-to-output and wire. The same 35% applies to ``cfg_rdata`` and ``cfg_error`` on
 their way back.
@@ -37,7 +37,7 @@ their way back.
      - -29.5
      - -44.9
 
-Run s7 has the settings of s6 on the same RTL, read in another file order; the placement
+Run s7 has the settings of s6 on the same RTL, read in another file order. The placement
 differs by that much from netlist order alone. Its only failing group is
 ``u_loader.data`` from ``cfg_addr``, 174 um from the pins (logic 194 ps, buffers 83 ps,
 wire 172 ps), which is within the target of -37 ps for placement.

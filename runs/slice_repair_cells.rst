@@ -1,5 +1,5 @@
-Slice: cells kept out of the repairs
-====================================
+Cells kept out of the slice's repairs
+=====================================
 
 After run s2 the worst slice paths went through hold buffers and the smallest gates::
 

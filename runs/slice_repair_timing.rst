@@ -1,5 +1,5 @@
-Slice: timing repair at placement
-=================================
+Timing repair of the slice at placement
+=======================================
 
 In run s4 the worst paths were short in logic but slow in their cells. Drivers of one
 or two fingers carried ten loads, with slews above 200 ps::

@@ -1,5 +1,5 @@
-Slice: budget of the registered reset
-=====================================
+Budget of the slice's registered reset
+======================================
 
 The first placement of the slice on its own RTL (run s1) missed the clock by 601 ps.
 Every one of the ten worst endpoints started at ``rst_n``, which carried the same 50%

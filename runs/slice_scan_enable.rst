@@ -1,5 +1,5 @@
-Slice: the shift enable at the functional period
-================================================
+Shift enable of the slice at the functional period
+==================================================
 
 The flow leaves ``scan_en`` and ``scan_mode`` free, so that shift paths get hold
 repair later. In run s3 that timed the shift enable's own paths at the functional

@@ -1,5 +1,5 @@
-Top: configuration port and jitter bin
-======================================
+Configuration port and jitter bin of the top
+============================================
 
 After run t3 the top missed by 253 ps at placement, and after t4, on the slice with the
 wider channel, by 166 ps. Nearly every failing endpoint is in one of two groups, both
@@ -60,8 +60,8 @@ Jitter bin
 
 Each port's ``u_jitter.bin`` misses by 111 to 128 ps from ``u_arrival.write_words``
 (86 to 127 ps in t3). The path is 21 or 22 gates and up to 695 ps of logic within 18 to
-29 um, so it is depth and not wire: the gap difference, its absolute value and the log2 bin search
-in one cycle. The synthesis estimate names the same path. It needs the RTL to move the
+29 um, so it is depth and not wire. The gap difference, its absolute value and the log2 bin
+search sit in one cycle. The synthesis estimate names the same path. It needs the RTL to move the
 absolute value or the bin search a stage later, as the plan did for the gap itself.
 
 Not yet judged

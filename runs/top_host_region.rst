@@ -1,5 +1,5 @@
-Top: host registers at the north end of the strip
-=================================================
+Host registers at the north end of the top's strip
+==================================================
 
 The plan puts the AHB bridge and the host registers at the north end of the statistics
 strip, under the host pins. Left alone, the placer put the host registers near the

@@ -1,5 +1,5 @@
-Top: scan ports in the functional mode
-======================================
+Scan ports of the top in the functional mode
+============================================
 
 The first placement of the top (run t1) missed by 974 ps, and its worst paths ran
 from the scan inputs on the south edge to the slices' ``scan_in`` pins, up to 1 mm
