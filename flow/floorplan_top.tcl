@@ -49,7 +49,7 @@ set slice_x [expr {$core_margin + $buffer_column + $slice_halo}]
 set strip_x [expr {$slice_x + $slice_width + $strip_gap}]
 set regfile_x [expr {$strip_x + $stats_width + $regfile_halo}]
 set core_width [expr {$regfile_x + $regfile_width + $regfile_halo + $output_width - $core_margin}]
-set core_height [expr {[llength $ports] * $slice_height + ([llength $ports] - 1) * $slice_channel + 2 * $slice_halo}]
+set core_height [expr {[llength $ports] * $slice_height + ([llength $ports] - 1) * $slice_channel + 2 * $end_channel}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
@@ -66,11 +66,12 @@ set die_x1 [expr {[$die xMax] / 1000.0}]
 set die_y1 [expr {[$die yMax] / 1000.0}]
 puts [format "floorplan: die %.2f x %.2f um, strip at %.2f, regfiles at %.2f" $die_x1 $die_y1 $strip_x $regfile_x]
 
-# Stack the slices along the west edge, slice 0 to the north
+# Stack the slices along the west edge, slice 0 to the north, with a channel above slice 0 and
+# below slice 3 for the configuration and scan wires to their pins on those edges
 set pitch [expr {$slice_height + $slice_channel}]
 set slice_y {}
 foreach port $ports {
-    set y [snap [expr {$core_y1 - $slice_halo - $slice_height - $port * $pitch}] $core_y0 $row_height floor]
+    set y [snap [expr {$core_y1 - $end_channel - $slice_height - $port * $pitch}] $core_y0 $row_height floor]
     dict set slice_y $port $y
     place_macro -macro_name [[dict get $slices $port] getName] -location [list [snap $slice_x $core_x0 $site_width] $y] -orientation R0
 }
@@ -122,7 +123,7 @@ set middle [expr {$die_y1 / 2}]
 place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list $die_x1 [expr {$middle + 2.0}]] -force_to_die_boundary
 place_pin -pin_name rst_core_n -layer $pin_layer_horizontal -location [list $die_x1 [expr {$middle + 3.0}]] -force_to_die_boundary
 
-# Host port over the strip's north end, scan on the south edge
+# Host port over the strip's north end, scan pins on the south edge under the strip
 proc ports_like {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -131,7 +132,7 @@ proc ports_like {patterns} {
     return $names
 }
 set_io_pin_constraint -pin_names [ports_like {ahb_* clk_fab}] -region [format "top:%.2f-%.2f" $strip_x [expr {$die_x1 - 2}]]
-set_io_pin_constraint -pin_names [ports_like {scan_*}] -region bottom:*
+set_io_pin_constraint -pin_names [ports_like {scan_*}] -region [format "bottom:%.2f-%.2f" $strip_x [expr {$die_x1 - 2}]]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
 
 # Cut rows round the macros and insert taps

@@ -5,6 +5,7 @@ set core_margin 1.08
 set buffer_column 4.32
 set slice_halo 1.08
 set slice_channel 10.0
+set end_channel 10.0
 set strip_gap 5.4
 set stats_width 24.0
 set regfile_halo 2.0
