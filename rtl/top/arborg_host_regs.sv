@@ -53,7 +53,7 @@ module arborg_host_regs (
   logic [3:0][3:0]  snap_select;
   logic [3:0][511:0] snap_words;
   logic [3:0][31:0] snap_word_data;
-  logic             slice_pending;
+  logic [2:0]       slice_pending;
   logic             slice_returned;
   logic [1:0]       slice_select;
   logic [5:0]       cfg_word;
@@ -157,19 +157,21 @@ module arborg_host_regs (
   end
 
   // Sequence the access
+  // A slice access waits two edges more than a local one, because the top
+  // registers the configuration port beside each slice, on the way out and back.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       local_pending <= 1'b0;
       local_returned <= 1'b0;
-      slice_pending <= 1'b0;
+      slice_pending <= '0;
       slice_returned <= 1'b0;
       response_valid <= 1'b0;
       cfg_valid <= '0;
     end else begin
       local_pending <= access_valid && !slice_page;
       local_returned <= local_pending;
-      slice_pending <= access_valid && slice_page;
-      slice_returned <= slice_pending;
+      slice_pending <= {slice_pending[1:0], access_valid && slice_page};
+      slice_returned <= slice_pending[2];
       response_valid <= local_returned || slice_returned;
       for (int port = 0; port < 4; port++) begin
         cfg_valid[port] <= access_valid && slice_page && access_addr[9:8] == 2'(port);

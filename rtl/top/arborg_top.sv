@@ -103,6 +103,33 @@ module arborg_top (
   logic [31:0]       cfg_wdata;
   logic [3:0][31:0]  cfg_rdata;
   logic [3:0]        cfg_error;
+  logic [3:0][31:0]  slice_cfg_rdata;
+  logic [3:0]        slice_cfg_error;
+
+  logic              cfg_stage0_valid;
+  logic              cfg_stage0_write;
+  logic [7:0]        cfg_stage0_addr;
+  logic [31:0]       cfg_stage0_wdata;
+  logic [31:0]       cfg_stage0_rdata;
+  logic              cfg_stage0_error;
+  logic              cfg_stage1_valid;
+  logic              cfg_stage1_write;
+  logic [7:0]        cfg_stage1_addr;
+  logic [31:0]       cfg_stage1_wdata;
+  logic [31:0]       cfg_stage1_rdata;
+  logic              cfg_stage1_error;
+  logic              cfg_stage2_valid;
+  logic              cfg_stage2_write;
+  logic [7:0]        cfg_stage2_addr;
+  logic [31:0]       cfg_stage2_wdata;
+  logic [31:0]       cfg_stage2_rdata;
+  logic              cfg_stage2_error;
+  logic              cfg_stage3_valid;
+  logic              cfg_stage3_write;
+  logic [7:0]        cfg_stage3_addr;
+  logic [31:0]       cfg_stage3_wdata;
+  logic [31:0]       cfg_stage3_rdata;
+  logic              cfg_stage3_error;
 
   logic [5:0]        window_shift;
   logic [5:0]        jitter_shift;
@@ -138,6 +165,54 @@ module arborg_top (
     slice_rst_n <= {4{core_reset_n}};
   end
 
+  // Stage the configuration port beside each slice
+  // Keep each slice's set of cfg_stage registers beside that slice. The host
+  // registers sit up to 620 um away, too far for the wire and the slice's own
+  // decode to share one cycle.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      cfg_stage0_valid <= 1'b0;
+      cfg_stage1_valid <= 1'b0;
+      cfg_stage2_valid <= 1'b0;
+      cfg_stage3_valid <= 1'b0;
+    end else begin
+      cfg_stage0_valid <= cfg_valid[0];
+      cfg_stage1_valid <= cfg_valid[1];
+      cfg_stage2_valid <= cfg_valid[2];
+      cfg_stage3_valid <= cfg_valid[3];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    cfg_stage0_write <= cfg_write;
+    cfg_stage0_addr <= cfg_addr;
+    cfg_stage0_wdata <= cfg_wdata;
+    cfg_stage1_write <= cfg_write;
+    cfg_stage1_addr <= cfg_addr;
+    cfg_stage1_wdata <= cfg_wdata;
+    cfg_stage2_write <= cfg_write;
+    cfg_stage2_addr <= cfg_addr;
+    cfg_stage2_wdata <= cfg_wdata;
+    cfg_stage3_write <= cfg_write;
+    cfg_stage3_addr <= cfg_addr;
+    cfg_stage3_wdata <= cfg_wdata;
+  end
+
+  // Register the read data beside each slice
+  always_ff @(posedge clk_core) begin
+    cfg_stage0_rdata <= slice_cfg_rdata[0];
+    cfg_stage0_error <= slice_cfg_error[0];
+    cfg_stage1_rdata <= slice_cfg_rdata[1];
+    cfg_stage1_error <= slice_cfg_error[1];
+    cfg_stage2_rdata <= slice_cfg_rdata[2];
+    cfg_stage2_error <= slice_cfg_error[2];
+    cfg_stage3_rdata <= slice_cfg_rdata[3];
+    cfg_stage3_error <= slice_cfg_error[3];
+  end
+
+  assign cfg_rdata = {cfg_stage3_rdata, cfg_stage2_rdata, cfg_stage1_rdata, cfg_stage0_rdata};
+  assign cfg_error = {cfg_stage3_error, cfg_stage2_error, cfg_stage1_error, cfg_stage0_error};
+
   // Slices
   arborg_slice u_slice0 (
     .clk_core  (clk_core),
@@ -150,12 +225,12 @@ module arborg_top (
     .res_rule  (slice_rule[0]),
     .res_match (slice_match[0]),
     .res_meta  (slice_meta[0]),
-    .cfg_valid (cfg_valid[0]),
-    .cfg_write (cfg_write),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_rdata (cfg_rdata[0]),
-    .cfg_error (cfg_error[0]),
+    .cfg_valid (cfg_stage0_valid),
+    .cfg_write (cfg_stage0_write),
+    .cfg_addr  (cfg_stage0_addr),
+    .cfg_wdata (cfg_stage0_wdata),
+    .cfg_rdata (slice_cfg_rdata[0]),
+    .cfg_error (slice_cfg_error[0]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[15:0]),
@@ -173,12 +248,12 @@ module arborg_top (
     .res_rule  (slice_rule[1]),
     .res_match (slice_match[1]),
     .res_meta  (slice_meta[1]),
-    .cfg_valid (cfg_valid[1]),
-    .cfg_write (cfg_write),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_rdata (cfg_rdata[1]),
-    .cfg_error (cfg_error[1]),
+    .cfg_valid (cfg_stage1_valid),
+    .cfg_write (cfg_stage1_write),
+    .cfg_addr  (cfg_stage1_addr),
+    .cfg_wdata (cfg_stage1_wdata),
+    .cfg_rdata (slice_cfg_rdata[1]),
+    .cfg_error (slice_cfg_error[1]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[31:16]),
@@ -196,12 +271,12 @@ module arborg_top (
     .res_rule  (slice_rule[2]),
     .res_match (slice_match[2]),
     .res_meta  (slice_meta[2]),
-    .cfg_valid (cfg_valid[2]),
-    .cfg_write (cfg_write),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_rdata (cfg_rdata[2]),
-    .cfg_error (cfg_error[2]),
+    .cfg_valid (cfg_stage2_valid),
+    .cfg_write (cfg_stage2_write),
+    .cfg_addr  (cfg_stage2_addr),
+    .cfg_wdata (cfg_stage2_wdata),
+    .cfg_rdata (slice_cfg_rdata[2]),
+    .cfg_error (slice_cfg_error[2]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[47:32]),
@@ -219,12 +294,12 @@ module arborg_top (
     .res_rule  (slice_rule[3]),
     .res_match (slice_match[3]),
     .res_meta  (slice_meta[3]),
-    .cfg_valid (cfg_valid[3]),
-    .cfg_write (cfg_write),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_rdata (cfg_rdata[3]),
-    .cfg_error (cfg_error[3]),
+    .cfg_valid (cfg_stage3_valid),
+    .cfg_write (cfg_stage3_write),
+    .cfg_addr  (cfg_stage3_addr),
+    .cfg_wdata (cfg_stage3_wdata),
+    .cfg_rdata (slice_cfg_rdata[3]),
+    .cfg_error (slice_cfg_error[3]),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .scan_in   (scan_in[63:48]),
