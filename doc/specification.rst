@@ -140,9 +140,11 @@ written back at the one after. A read at the edge of a write returns the old
 word, so each group bypasses from the two younger updates in flight, the
 youngest first (bypass depth 2). The bypass select and the 56-bit byte add sit
 in one cycle, so back-to-back hits on one rule all count. The gap is computed
-in the arrival group's cycle from the bypassed last arrival, and the jitter and
-its bin in the next cycle, with no loop back. The window change found in the
-arrival group travels with the update to the count group.
+in the arrival group's cycle from the bypassed last arrival, and the absolute
+jitter in the next cycle, with no loop back. The bin is found from the
+registered jitter in the bin group's own cycle, beside the bypass select, and
+picks the one bin that takes the 16-bit saturating increment. The window
+change found in the arrival group travels with the update to the count group.
 
 A snapshot request is carried out as an update that adds nothing, in the first
 cycle without a hit on that port, and copies the whole record to the snapshot

@@ -57,7 +57,7 @@ module arborg_stats (
   logic         s3_changed;
   logic [4:0]   s3_newer;
   logic [4:0]   s3_older;
-  logic [2:0]   s3_bin;
+  logic [7:0]   s3_bin_select;
   logic [39:0]  s3_threshold;
   logic [39:0]  s3_burst_floor;
   logic [40:0]  burst_margin;
@@ -196,14 +196,14 @@ module arborg_stats (
     s2_length <= s1_length;
   end
 
-  // Stage 3, jitter binned and count words read
+  // Stage 3, jitter formed and count words read
 
   arborg_stats_jitter u_jitter (
     .clk_core     (clk_core),
     .gap          (s2_gap),
     .previous_gap (s2_previous_gap),
     .jitter_shift (jitter_shift_held),
-    .bin          (s3_bin)
+    .bin_select   (s3_bin_select)
   );
 
   always_ff @(posedge clk_core) begin
@@ -233,7 +233,7 @@ module arborg_stats (
     s3_older <= {5{s4_valid & (s2_rule == s4_rule)}};
   end
 
-  // Stage 4, count words computed
+  // Stage 4, jitter binned and count words computed
 
   // The held clear bit is used directly, because no request is taken before this copy ends.
   arborg_stats_count u_count (
@@ -243,7 +243,7 @@ module arborg_stats (
     .snapshot       (s3_snap),
     .clear          (snap_clear_held),
     .window_changed (s3_changed),
-    .bin            (s3_bin),
+    .bin_select     (s3_bin_select),
     .length         (s3_length),
     .threshold      (s3_threshold),
     .burst_floor    (s3_burst_floor),

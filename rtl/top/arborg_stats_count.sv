@@ -7,7 +7,7 @@ module arborg_stats_count (
   input  logic         snapshot,
   input  logic         clear,
   input  logic         window_changed,
-  input  logic [2:0]   bin,
+  input  logic [7:0]   bin_select,
   input  logic [15:0]  length,
   input  logic [39:0]  threshold,
   input  logic [39:0]  burst_floor,
@@ -70,7 +70,7 @@ module arborg_stats_count (
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       jitter_bins_next[16*b +: 16] = jitter_bins[16*b +: 16];
-      if (seen[1] && bin == 3'(b) && jitter_bins[16*b +: 16] != 16'hFFFF) begin
+      if (seen[1] && bin_select[b] && jitter_bins[16*b +: 16] != 16'hFFFF) begin
         jitter_bins_next[16*b +: 16] = jitter_bins[16*b +: 16] + 16'd1;
       end
     end

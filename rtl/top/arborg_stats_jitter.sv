@@ -5,26 +5,35 @@ module arborg_stats_jitter (
   input  logic [39:0] gap,
   input  logic [39:0] previous_gap,
   input  logic [5:0]  jitter_shift,
-  output logic [2:0]  bin
+  output logic [7:0]  bin_select
 );
 
   logic [40:0] forward;
   logic [39:0] backward;
+  logic [39:0] jitter_next;
+  logic [39:0] shift_mask_next;
   logic [39:0] jitter;
   logic [39:0] shift_mask;
   logic [6:0]  reached;
-  logic [2:0]  bin_next;
 
   // Form the absolute difference from both subtractions
   assign forward = {1'b0, gap} - {1'b0, previous_gap};
   assign backward = previous_gap - gap;
-  assign jitter = forward[40] ? backward : forward[39:0];
+  assign jitter_next = forward[40] ? backward : forward[39:0];
 
   // Mark the bit positions at or above the shift
   always_comb begin
     for (int position = 0; position < 40; position++) begin
-      shift_mask[position] = 6'(position) >= jitter_shift;
+      shift_mask_next[position] = 6'(position) >= jitter_shift;
     end
+  end
+
+  // Register the jitter with its mask
+  // The bin is found in the next cycle, beside the bin word update, because
+  // the subtraction and the bin search together are too deep for one cycle.
+  always_ff @(posedge clk_core) begin
+    jitter <= jitter_next;
+    shift_mask <= shift_mask_next;
   end
 
   // Test the shifted jitter against each power of two
@@ -34,18 +43,11 @@ module arborg_stats_jitter (
     end
   end
 
-  // Encode the highest power reached
-  always_comb begin
-    bin_next = 3'd0;
-    for (int k = 0; k < 7; k++) begin
-      if (reached[k]) begin
-        bin_next = 3'(k + 1);
-      end
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    bin <= bin_next;
-  end
+  // Select the bin above the highest power reached
+  // The tests form a thermometer code, so one gate per bin picks the edge and
+  // the count stage gets a one-hot select instead of a number to decode.
+  assign bin_select[0] = !reached[0];
+  assign bin_select[6:1] = reached[5:0] & ~reached[6:1];
+  assign bin_select[7] = reached[6];
 
 endmodule
