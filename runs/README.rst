@@ -7,8 +7,9 @@ made. Timing is the slow corner (SS) after placement, with ideal clocks, 5% dera
 of the placed netlist before any hold repair. Area is standard cells and macros. A
 dash means that the run stopped before the step that gives the figure. No run of the
 flow reaches global routing yet. Overflow is given where a trial global route was run
-on the placed database apart from the flow, as the count of overfull gcell edges, and
-no run has a DRC count.
+on the placed database apart from the flow, as the count of overfull gcell edges (the
+slice), and no run has a DRC count. The top's trial routes are in
+``top_end_channels.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +174,19 @@ no run has a DRC count.
      - -
      - 177,196
      - ``top_host_region.rst``
+   * - t6
+     - top
+     - placement
+     - -156.5
+     - -8,712
+     - 24.5
+     - -
+     - -
+     - 177,152
+     - ``top_end_channels.rst``
 
-Runs s9 and t4 are the flow as committed, on the RTL of the same day. The top's area
+Runs s9 and t6 are the flow as committed, on the RTL of the same day. The top's area
 includes its four slices. ``flow_checks.rst`` records the flow's own constraint checks
 failing on bad inputs, and ``early_signoff.rst`` the sign-off command's early verdicts.
 The pictures ``slice_place.png`` and ``top_place.png`` show the placed layouts of s9 and
-t4.
+t6.
