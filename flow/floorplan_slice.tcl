@@ -159,9 +159,10 @@ spread_pins [concat hdr_valid [bus hdr_data 1023] [bus hdr_meta 63]] west $pin_l
 # Results and reset along the east edge
 spread_pins [concat res_valid res_hit [bus res_rule 6] [bus res_match 127] [bus res_meta 63] rst_n] east $pin_layer_horizontal
 
-# Configuration to the north and scan to the south
-set_io_pin_constraint -pin_names [concat cfg_valid cfg_write [bus cfg_addr 7] [bus cfg_wdata 31] [bus cfg_rdata 31] cfg_error] -region top:*
-set_io_pin_constraint -pin_names [concat scan_en scan_mode [bus scan_in 15] [bus scan_out 15]] -region bottom:*
+# Configuration to the north and scan to the south, both at the east end, next to the top's strip
+set east_span [format "%.2f-%.2f" [expr {$die_x1 - $edge_pin_span}] [expr {$die_x1 - 2}]]
+set_io_pin_constraint -pin_names [concat cfg_valid cfg_write [bus cfg_addr 7] [bus cfg_wdata 31] [bus cfg_rdata 31] cfg_error] -region top:$east_span
+set_io_pin_constraint -pin_names [concat scan_en scan_mode [bus scan_in 15] [bus scan_out 15]] -region bottom:$east_span
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
 
 # Cut rows round the macros and insert taps

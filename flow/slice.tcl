@@ -11,6 +11,7 @@ set address_table_gap 3.0
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set edge_pin_span 60.0
 
 # Power grid
 set followpin_layers {M1 M2}
