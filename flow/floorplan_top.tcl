@@ -76,6 +76,23 @@ foreach port $ports {
     place_macro -macro_name [[dict get $slices $port] getName] -location [list [snap $slice_x $core_x0 $site_width] $y] -orientation R0
 }
 
+# Fence each slice's configuration stage into the east end of the channel above it, over the
+# slice's configuration pins, so that the stage's wires to the slice stay short
+foreach port $ports {
+    set x0 [expr {round(($slice_x + $slice_width - $stage_width) * 1000)}]
+    set x1 [expr {round(($slice_x + $slice_width + $strip_gap) * 1000)}]
+    set y0 [expr {round(([dict get $slice_y $port] + $slice_height) * 1000)}]
+    set y1 [expr {$y0 + round($slice_channel * 1000)}]
+    set region [odb::dbRegion_create $block config_stage$port]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region config_stage$port]
+    foreach inst [$block getInsts] {
+        if {[string match [format $stage_pattern $port] [$inst getName]]} { $group addInst $inst }
+    }
+    puts "floorplan: [llength [$group getInsts]] configuration stage cells of port $port fenced above u_slice$port"
+}
+
 # Stack each port's seven regfiles in line with its slice, pins facing west to the statistics logic
 foreach port $ports {
     set words [lsort -integer [dict keys [dict get $regfiles $port]]]

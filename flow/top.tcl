@@ -11,6 +11,8 @@ set stats_width 24.0
 set regfile_halo 2.0
 set output_width 27.0
 set corridor_width 15.0
+set stage_width 40.0
+set stage_pattern {cfg_stage%d_*}
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
