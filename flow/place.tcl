@@ -46,6 +46,12 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Legalize
 detailed_placement
+
+# Repair again where legalization moved buffers away, as out of a fence, and legalize the repairs
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 hook place
 
