@@ -124,6 +124,26 @@ slice), and no run has a DRC count. The top's trial routes are in
      - -
      - 23,245
      - ``slice_channel_width.rst``
+   * - s10
+     - slice
+     - placement
+     - 10.4
+     - 0
+     - 16.9
+     - -
+     - -
+     - 23,271
+     - ``top_config_stage.rst``
+   * - s11
+     - slice
+     - placement
+     - 33.0
+     - 0
+     - 16.3
+     - -
+     - -
+     - 23,260
+     - ``top_config_stage.rst``
    * - t1
      - top
      - placement
@@ -184,9 +204,40 @@ slice), and no run has a DRC count. The top's trial routes are in
      - -
      - 177,152
      - ``top_end_channels.rst``
+   * - t7
+     - top
+     - placement
+     - -129.7
+     - -2,071
+     - 28.7
+     - -
+     - -
+     - 177,356
+     - ``top_config_stage.rst``
+   * - t8
+     - top
+     - placement
+     - -726.2
+     - -4,323
+     - 24.3
+     - -
+     - -
+     - 177,464
+     - ``top_config_stage.rst``
+   * - t9
+     - top
+     - placement
+     - 23.4
+     - 0
+     - 24.2
+     - -
+     - -
+     - 177,357
+     - ``top_config_stage.rst``
 
-Runs s9 and t6 are the flow as committed, on the RTL of the same day. The top's area
+Runs s11 and t9 are the flow as committed, on the RTL of the same day, and repeat
+byte for byte from a clean build. The top's area
 includes its four slices. ``flow_checks.rst`` records the flow's own constraint checks
 failing on bad inputs, and ``early_signoff.rst`` the sign-off command's early verdicts.
-The pictures ``slice_place.png`` and ``top_place.png`` show the placed layouts of s9 and
-t6.
+The pictures ``slice_place.png`` and ``top_place.png`` show the placed layouts of s11 and
+t9.

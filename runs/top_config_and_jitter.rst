@@ -69,3 +69,6 @@ Not yet judged
 
 The top is timed on the slice's placed Liberty view, with ideal clocks. Paths inside the
 slice, the clock tree's latency and hold after repair are not in these figures.
+
+The RTL owners have since added the register stage and moved the bin search, and
+``top_config_stage.rst`` follows the top on that RTL.
