@@ -140,7 +140,7 @@ slice), and no run has a DRC count. The top's trial routes are in
      - 33.0
      - 0
      - 16.3
-     - -
+     - 9,803
      - -
      - 23,260
      - ``top_config_stage.rst``

@@ -60,6 +60,8 @@ again (runs s11 and t9).
      - 33.0, 23.4
      - 0, 0
 
-Both levels now meet the clock at placement, with ideal clocks. The clock tree, hold
+Both levels now meet the clock at placement, with ideal clocks. A trial global route of
+s11 gives 9,803 overfull gcell edges, against 7,405 for s9 with the pins spread along
+the edges, and the top's trial route of t9 has no congestion. The clock tree, hold
 repair and routing have not been run, and the top is timed on the slice's placed
 Liberty view. Runs s11 and t9 repeat byte for byte from a clean build.
