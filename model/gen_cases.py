@@ -113,6 +113,9 @@ class Case:
         self.steps.append(f"E {address:03x} W {value:08x}")
         self.accesses += 1
 
+    def idle(self, cycles):
+        self.steps.append(f"I {cycles}")
+
     def comment(self, text):
         self.steps.append(f"# {text}")
 
@@ -155,12 +158,25 @@ class Case:
             self.write(model.TOP_THRESHOLD_HI, threshold >> 32)
 
     def snapshot(self, port, rule, clear=False):
+        self.request_snapshot(port, rule, clear)
+        self.read_snapshot(port)
+
+    def request_snapshot(self, port, rule, clear=False):
+        self.write(model.snap_req_address(port), rule | int(clear) << 8)
+
+    def read_snapshot(self, port):
         request = model.snap_req_address(port)
-        self.write(request, rule | int(clear) << 8)
         self.poll(request, SNAP_BUSY, 0)
         self.check(request, 0x17F)
         for word in range(model.SNAP_WORDS):
             self.read(model.snap_data_address(port, word))
+
+    def check_snapshot_busy(self, port):
+        # Write the step directly, because the model finishes every snapshot at once.
+        # Only use it while every cycle of the port carries a hit.
+        bit = 1 << 4 + port
+        self.steps.append(f"M {TOP_STATUS:03x} {bit:08x} {bit:08x}")
+        self.accesses += 1
 
     def read_back(self, port, condition, table, address):
         command = model.CMD_START | model.CMD_READ | condition << 16 | table << 8 | address
@@ -674,7 +690,7 @@ def case_stats():
                                 source_mac=0x02000000BB00 | index << 16)
            for index, name in enumerate("ABCD")}
     rules = [any_rule(c0=spec_keys(mac[name])[0]) for name in "ABC"]
-    for port in (0, 2):
+    for port in range(PORTS):
         case.load(port, rules)
 
     def headers(port, sequence, start_cycle=0):
@@ -763,8 +779,97 @@ def case_stats():
     case.snapshot(0, 1)
     case.snapshot(2, 1)
     case.snapshot(2, 0)
+
+    stats_gap_limits(case, headers)
+    stats_clear_held(case, headers)
     print("  stats: jitter bin saturation needs 65,537 hits on one rule and is not generated")
     return case
+
+
+def stats_gap_limits(case, headers):
+    """Gaps at the 2^40 saturation limit and arrival times that wrap at 2^48."""
+    span = 1 << 40
+    top = 1 << 48
+    chains = {
+        # Across multiples of 2^40, where the low 40 bits borrow
+        0: [3 * span - 7, 3 * span + 9, 4 * span + 9, 5 * span + 8, 6 * span + 8 + 0x12345678],
+        # From a multiple of 2^40, then bit 40 alone and bits 41 to 47 with a wrap
+        1: [6 * span, 7 * span, 8 * span - 1, 9 * span - 1, 10 * span - 1 + 0x5A5A5A5A5A,
+            (10 * span - 1 + 0x5A5A5A5A5A + 0xFE * span + 0x123) % top],
+        # One high bit at a time
+        2: [0x80, 0x100, 0x100 + (1 << 41) + 1, 0x100 + (3 << 41) + 3, 0x100 + (7 << 41) + 6,
+            0x100 + (15 << 41) + 10],
+        # Wrap at 2^48, a step back in time, then the top three bits
+        3: [top - 1000, top - 100, 50, 20, 20 + (1 << 45) + 5, 20 + (3 << 45) + 11, 20 + (7 << 45) + 18],
+    }
+    for port, times in chains.items():
+        assert all(0 <= time < top for time in times), f"chain {port} leaves the 48-bit time"
+
+    # Clear after every hit, so each snapshot holds one gap and its own jitter bin.
+    # Ports 1 to 3 start with two hits because a fresh record bins no jitter for them.
+    case.comment("gap saturation at 2^40 and arrival time wrap at 2^48")
+    case.settings(jitter=34)
+    gaps = []
+    for step in range(max(len(times) for times in chains.values())):
+        hits = [port for port, times in chains.items() if step < len(times)]
+        sequence = []
+        for port in hits:
+            sequence += headers(port, [(0, "C", chains[port][step], 64 + step)])
+            if step:
+                gaps.append((chains[port][step] - chains[port][step - 1]) % top)
+        case.traffic(f"gap_limit{step}", sequence)
+        for port in hits:
+            case.snapshot(port, 2, clear=True)
+    saturated = sum(gap >= span for gap in gaps)
+    print(f"  stats: {len(gaps)} gaps at the limits, {saturated} of them saturated")
+
+
+def stats_clear_held(case, headers):
+    """A snapshot with clear held behind full-rate hits while another port asks for one."""
+
+    def rule_c_hits(name, start):
+        sequence = []
+        for port in (0, 1):
+            sequence += headers(port, [(index, "C", start + 700 * index, 300 + index) for index in range(6)])
+        case.traffic(name, sequence)
+
+    # Results reach the engine 14 cycles after their headers, so the ops idle for 40
+    # cycles before the request to find every slot of port 0 taken.
+    def full_rate(start):
+        return headers(0, [(cycle, "AB"[cycle % 2], start + 20 * cycle, 128) for cycle in range(300)])
+
+    # Port 0 clears and port 1 does not
+    case.comment("port 0 clear pending while port 1 takes a snapshot without clear")
+    rule_c_hits("clear_held_before", 20_000_000)
+
+    def clear_then_keep():
+        case.idle(40)
+        case.request_snapshot(0, 2, clear=True)
+        case.request_snapshot(1, 2)
+        case.check_snapshot_busy(0)
+        case.read_snapshot(1)
+        case.read_snapshot(0)
+    case.concurrent("clear_held", full_rate(21_000_000), clear_then_keep)
+    records = case.model.records
+    assert records[0][2].packets == 0 and records[1][2].packets == 6
+    case.snapshot(0, 2)
+    case.snapshot(1, 2)
+
+    # Port 0 keeps and port 1 clears
+    case.comment("port 0 snapshot pending without clear while port 1 clears")
+    rule_c_hits("keep_held_before", 22_000_000)
+
+    def keep_then_clear():
+        case.idle(40)
+        case.request_snapshot(0, 2)
+        case.request_snapshot(1, 2, clear=True)
+        case.check_snapshot_busy(0)
+        case.read_snapshot(1)
+        case.read_snapshot(0)
+    case.concurrent("keep_held", full_rate(23_000_000), keep_then_clear)
+    assert records[0][2].packets == 6 and records[1][2].packets == 0
+    case.snapshot(0, 2)
+    case.snapshot(1, 2)
 
 
 def case_review():
