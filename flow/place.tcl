@@ -65,9 +65,11 @@ report_tns
 report_worst_slack -min
 report_tns -min
 report_design_area
-set cells [llength [lsearch -all -inline -not -regexp [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [[$inst getMaster] isBlock] ? "" : [$inst getName]}
-}] {^$}]]
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} { incr cells }
+}
 puts "place: $cells cells"
 check_flavours $slvt_limit
 
