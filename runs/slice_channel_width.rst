@@ -3,10 +3,10 @@ Width of the slice's central channel
 
 Run s7 met the placement target, but a trial global route of its placed database, run
 apart from the flow with the kit's layer adjustment of 0.25 on M2 to M6, showed the
-congestion that the plan names as the slice's main routing risk::
-
-    [INFO GRT-9010] 25235 gcell edges exceed the adjusted capacity by 38199 tracks; all have free tracks.
-    [WARNING GRT-9012] 18% of the die asks for more than detailed routing can fill, up to 142% near (83.2, 99.2) um.
+congestion that the plan names as the slice's main routing risk. 25,235 gcell edges
+were over their adjusted capacity, 18% of the die asked for more than detailed routing
+can fill, and the worst spot, at (83.2, 99.2) um, asked for 142%. The router's own lines
+are in ``tools/logs/slice_global_route_trial.txt``.
 
 Nearly all of the overfull gcells lay between x = 70 and 120 um, in the channel and on
 the pin edges of the two memory columns, where ten 64x256 face each other with some 2,600

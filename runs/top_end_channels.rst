@@ -2,10 +2,9 @@ Channels at the ends of the top's slice column
 ==============================================
 
 A trial global route of the placed top, on M2 to M7 and apart from the flow, finished
-with congestion. All 766 congested gcells of its report lay along the south
-edge, at y = 0 to 50 um and x = 80 to 180 um, under slice 3::
-
-    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+with congestion (``tools/logs/top_global_route_trial.txt``). All 766 congested gcells of
+its report lay along the south edge, at y = 0 to 50 um and x = 80 to 180 um, under
+slice 3.
 
 Slice 3 sat 2.2 um above the die's edge, and the scan pins were spread along the whole
 south edge. The 160 scan wires to the slices and the top's own chains had to run in
