@@ -11,7 +11,7 @@ include tools/equiv.mk
 .PHONY: test model cases bench mutants flow equiv early floorplan signoff clean
 
 # Continuous integration: everything below, in order
-test: model cases bench flow equiv early floorplan
+test: model cases bench mutants flow equiv early floorplan
 
 # Reference model and its cases
 model:
@@ -32,7 +32,7 @@ bench:
 mutants:
 	@for level in $(LEVELS); do \
 	    echo "test: sign-off mutants of $$level"; \
-	    signoff run signoff/$$level.toml --only mutants --out $(OUT)/$$level-mutants; \
+	    signoff run signoff/$$level.toml --only mutants -j 8 --out $(OUT)/$$level-mutants; \
 	done
 
 # Layout of both levels as far as the flow goes

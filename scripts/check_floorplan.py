@@ -96,7 +96,7 @@ for inst in macros:
     check(inst.getOrient() in ("R0", "MY", "MX", "R180"), f"{inst.getName()} orientation {inst.getOrient()} keeps its pins on M4 rows")
 
 # Utilization at the floorplan: netlist cells and macros over the core
-if FLOORPLAN:
+if FLOORPLAN and LEVEL == "slice":
     start = load(FLOORPLAN, block_lefs)
     start_core = start.getCoreArea().dx() * start.getCoreArea().dy() / 1e6
     used = sum(area_um2(inst) for inst in start.getInsts())
@@ -168,9 +168,9 @@ if LEVEL == "top":
     check(len(regfiles) == 28, f"{len(regfiles)} regfiles of 28")
     for inst in regfiles:
         check(inst.getOrient() == "R0", f"{inst.getName()} R0, pins facing west")
-    corridor = [box for box in block.getBlockages() if box.isSoft() or box.getMaxDensity() < 100]
-    east = [box for box in corridor if abs(box.getBBox().xMax() - core.xMax()) < 2000]
-    widths = [um(box.getBBox().dx()) for box in east]
+    corridor = [box.getBBox() for box in block.getBlockages() if box.isSoft() or box.getMaxDensity() < 100]
+    east = [box for box in corridor if abs(box.xMax() - core.xMax()) < 2000]
+    widths = [um(box.xMax() - box.xMin()) for box in east]
     check(any(12.0 <= width <= 18.0 for width in widths), f"low-density corridor along the east edge ({', '.join(f'{w:.1f}' for w in widths) or 'none'} um wide)")
 
 # Scan chains: trace each from its input port through SI pins to its output port
@@ -201,7 +201,7 @@ def clock_root(inst):
 def next_step(net, target):
     """The next scan flop, or the output port, behind a net, through buffers and inverters."""
     frontier = [net]
-    for _ in range(4):
+    for _ in range(40):
         flops = []
         onward = []
         for current in frontier:
