@@ -29,6 +29,11 @@ model = ["rtl/macro_models/fakeram7_64x256.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/macro_models/fakeram7_64x28.sv"]
 
+# The top's regfiles, which the testbench runs around the slice
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+
 # Port budgets, derived from the top's: headers get the top's 45% plus its port buffer and wire,
 # results leave the rest of the cycle to the wire and the strip register at edge 13
 [[timing.port]]
