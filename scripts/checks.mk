@@ -45,14 +45,15 @@ SCAN_SHIFT_TOP_ARGS   = --level top $(call checks_lefs,$(CHECKS_TOP_LEFS)) --blo
                         $(SCAN_SHIFT_COMMON)
 
 # The top runs with the slice's own netlist in each of its four places
-FOUR_STATE_COMMON = --netlist-command "$(CHECKS_NETLIST)" --simulate "$(CHECKS_SIMULATE)" --clock clk_core=0.74
-FOUR_STATE_SLICE_ARGS = --level slice --top arborg_slice $(call checks_lefs,$(CHECKS_SLICE_LEFS)) \
+FOUR_STATE_COMMON = --netlist-command "$(CHECKS_NETLIST)" --simulate "$(CHECKS_SIMULATE)"
+FOUR_STATE_SLICE_ARGS = --level slice --top arborg_slice --clock clk_core=0.74 $(call checks_lefs,$(CHECKS_SLICE_LEFS)) \
                         $(call checks_models,$(CHECKS_SLICE_MODELS)) --reset rst_n:clk_core \
                         --control "$(FOUR_STATE_SLICE_CONTROL)" $(FOUR_STATE_COMMON)
-FOUR_STATE_TOP_ARGS   = --level top --top arborg_top $(call checks_lefs,$(CHECKS_TOP_LEFS)) \
+FOUR_STATE_TOP_ARGS   = --level top --top arborg_top --clock clk_core=0.74 --clock clk_fab=2.5 \
+                        $(call checks_lefs,$(CHECKS_TOP_LEFS)) \
                         --block $(FOUR_STATE_SLICE) $(addprefix --block-lef ,$(CHECKS_SLICE_LEFS)) \
                         $(call checks_models,$(CHECKS_SLICE_MODELS) $(CHECKS_TOP_MODELS)) \
-                        --clock clk_fab=2.5 --reset rst_core_n:clk_core --reset ahb_hresetn:clk_fab \
+                        --reset rst_core_n:clk_core --reset ahb_hresetn:clk_fab \
                         --high ahb_hready --control "$(FOUR_STATE_TOP_CONTROL)" $(FOUR_STATE_COMMON)
 
 # Run a check that must find the fault it is given

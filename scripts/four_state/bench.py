@@ -26,7 +26,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--clock", action="append", required=True, help="NAME=PERIOD_NS, the first one samples")
+    parser.add_argument("--clock", action="append", required=True, help="NAME=PERIOD_NS; the outputs are sampled on the first clock")
     parser.add_argument("--reset", action="append", required=True, help="active-low NAME:CLOCK, released at its falling edge")
     parser.add_argument("--reset-time", type=float, default=20.0)
     parser.add_argument("--high", action="append", default=[], help="input held at 1")
