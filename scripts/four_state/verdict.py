@@ -32,6 +32,9 @@ def main():
         elif match := SAMPLE.match(line):
             samples.append((int(match.group(1)), match.group(2) == "1", match.group(3).lower(),
                             match.group(4).lower()))
+        elif line and not line.startswith("bench: "):
+            print(f"verdict: FAIL, unexpected line in the simulation log: {line[:120]}")
+            return 2
     after = [sample for sample in samples if sample[1]]
     if controls is None or released is None or not done or len(after) < args.cycles:
         print(f"verdict: FAIL, the simulation did not reach {args.cycles} cycles after reset "

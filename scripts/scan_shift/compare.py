@@ -46,6 +46,9 @@ def main():
             states[(int(match.group(1)), int(match.group(2)))] = match.group(3).lower()
         elif line == "bench: done":
             done = True
+        elif line and not line.startswith("bench: "):
+            print(f"compare: FAIL, unexpected line in the simulation log: {line[:120]}")
+            return 2
     if not done or len(outputs.get(chains[0]["index"], {})) != cycles:
         print(f"compare: FAIL, the simulation did not run all {cycles} cycles")
         return 2
