@@ -59,7 +59,7 @@ Results
      - pass
      - 5 s
 
-``make four-state`` took 8 s for both levels. The nine unknown bits at the top are on
+``make four-state`` took 8 to 10 s for both levels over two runs. The nine unknown bits at the top are on
 ``scan_out[79:64]``, where the last flop of a top chain holds a register that no reset
 reaches. Lines from the top's run::
 

@@ -64,7 +64,7 @@ the slice and 83,413 at the top, with physical cells).
      - pass
      - 9 s
 
-``make scan-shift`` took 15 s for both levels. The trace takes 3 s at the slice and
+``make scan-shift`` took 15 to 18 s for both levels over two runs. The trace takes 3 s at the slice and
 5 s at the top, and the simulation 2 s and 3 s. Lines from the top's run::
 
     scan bits 63:48 pass through u_slice3
@@ -116,7 +116,7 @@ The swapped copy, checked against the placed DEF::
       u_loader.wild[1238]$_SDFFE_PP0P_ (position 200) does not hold its pattern bits
       u_loader.wild[1206]$_SDFFE_PP0P_ (position 201) does not hold its pattern bits
 
-The target took 19 s.
+The target took 19 to 25 s.
 
 Not checked
 -----------
