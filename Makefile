@@ -7,11 +7,12 @@ LEVELS      := slice top
 OUT         := build/ci
 
 include tools/equiv.mk
+include scripts/checks.mk
 
-.PHONY: test model cases bench mutants flow equiv early floorplan signoff clean
+.PHONY: test model cases bench mutants flow equiv early floorplan scan reset-sim signoff clean
 
 # Continuous integration: everything below, in order
-test: model cases bench mutants flow equiv early floorplan
+test: model cases bench mutants flow equiv early floorplan scan reset-sim
 
 # Reference model and its cases
 model:
@@ -60,6 +61,15 @@ floorplan: flow
 	    openroad -python -no_splash -exit scripts/check_floorplan.py $$level \
 	        build/flow/$$level/place.def build/flow/$$level/floorplan.def; \
 	done
+
+# Shift through every scan chain, and four-state reset of each placed level
+scan: flow
+	@echo "test: scan shift of both levels"
+	$(MAKE) scan-shift
+
+reset-sim: flow
+	@echo "test: four-state reset of both levels"
+	$(MAKE) four-state
 
 # Whole sign-off of every level, the slice first
 signoff:
