@@ -456,6 +456,15 @@ def case_parse():
         scenarios.append((f"outer IPv6, length {length}",
                           frames.variant(base, outer_ip=v6_outer, inner_ip=v6_inner, length=length)))
 
+    # Cut the outer IP header of tagged frames at its end
+    one_tag = frames.variant(base, tags=[(0x8100, 0x10B)])
+    for length in (34, 35, 36, 37, 38):
+        scenarios.append((f"one tag, length {length}", frames.variant(one_tag, length=length)))
+    for tags, limit in (([(0x8100, 0x10C)], 58), ([(0x88A8, 0x10D), (0x8100, 0x10E)], 62)):
+        for length in (limit - 1, limit):
+            scenarios.append((f"{len(tags)} tags over IPv6, length {length}",
+                              frames.variant(base, tags=tags, outer_ip=v6_outer, length=length)))
+
     # Headers that end beyond byte 128
     deep = frames.variant(base, tags=[(0x88A8, 40), (0x8100, 41)], outer_ip=v6_outer,
                           inner_tags=[(0x8100, 42)])
@@ -465,6 +474,27 @@ def case_parse():
                                                       destination_port=53)),
         ("inner IPv6 ends at byte 136", frames.variant(deep, inner_ip=v6_inner)),
     ]
+
+    # Place inner frame byte 59 under the TCP flags and the source port
+    # Each pair clears and sets bit 7 of that byte, which no other frame here carries into a key.
+    for inner_tags, ihl in (([], 8), ([(0x8100, 0x064)], 7)):
+        options = bytes([1] * (4 * ihl - 24)) + bytes(4)
+        for flags, port in ((0x12, 443), (0x92, 8443)):
+            inner = Ip(source=0xC0A80001, destination=0xC0A80002, protocol=6, options=options)
+            scenarios.append((f"inner IHL {ihl}, {len(inner_tags)} inner tags, TCP flags {flags:02x}",
+                              frames.variant(base, inner_tags=inner_tags, inner_ip=inner,
+                                             tcp_flags=flags, destination_port=port)))
+    for source, destination in ((5225, 4500), (5353, 4501)):
+        scenarios.append((f"inner IPv6 UDP behind a tag, source port {source}",
+                          frames.variant(base, inner_tags=[(0x8100, 0x065)],
+                                         inner_ip=Ip(6, 0xFD01, 0xFD02, 17),
+                                         source_port=source, destination_port=destination)))
+    for source, destination in ((40000, 443), (40128, 8443)):
+        inner = Ip(source=0xC0A80001, destination=0xC0A80002, protocol=6,
+                   options=bytes([1] * 20) + bytes(4))
+        scenarios.append((f"inner IHL 11, TCP ends at byte 128, source port {source}",
+                          frames.variant(base, inner_ip=inner, source_port=source,
+                                         destination_port=destination)))
 
     # One rule per distinct key tuple on port 0, one per condition key on port 1
     tuples = []
