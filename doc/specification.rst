@@ -253,18 +253,22 @@ synthesis (see runs).
      - 33.25 um
      - lookups 0 to 3, each a 64x256 with its tag 64x28, orientation MY (pins east)
    * - Channel
-     - about 30 um
+     - 40 um
      - tag compare, way select, vector registers, the AND tree, write-data bus
    * - Memory column R
      - 33.25 um
      - lookups 4 to 7, orientation R0 (pins west)
    * - Resolver
-     - about 20 um
+     - 10 um
      - priority encoder, output registers along the east edge
 
 A memory column stacks four pairs, 4 x (46.8 + 6.0) = 211 um, inside the 242 um
 height. At 9 or 10 conditions five pairs would take 264 um, so the tag
-memories then move to the address-table column. Macros keep R0, MY, MX or R180,
+memories then move to the address-table column. The channel was first planned
+at about 30 um with a 20 um resolver zone; a trial global route at 30 um left
+25,235 overfull gcell edges at the memories' pin edges, and 7,405 at 40 um, so
+the channel takes 10 um from the resolver zone (run record on the channel
+width). Macros keep R0, MY, MX or R180,
 because their M4 pins and rails run east-west. Only hashes, address-table
 entries and tags (about 30 bits a condition) cross column L, and only the
 128-bit AND result crosses column R. The channel's pin density, about 2,600
@@ -280,14 +284,18 @@ Top
 ~~~
 
 The four slices stack in a column along the west edge, slice 0 to the north,
-with 10 um channels (the limit is 12 um). A column of rows about 4 um wide lies
+with 10 um channels (the limit is 12 um), and a channel of the same width above
+slice 0 and below slice 3 for the east-west wiring at the column's ends. A column of rows about 4 um wide lies
 between the die's west edge and the slices and holds the 4,356 header port
 buffers, because every top port needs a buffer of its own. The statistics
 strip lies to the east, each port's part in line with its slice: the statistics
 logic with the edge-13 registers, a column of the port's seven regfiles (pins
 facing west), and the output registers with a low-density corridor about 15 um
-wide along the east edge. The AHB bridge and the host registers sit at the
-north end of the strip. The top routes over the slices only on M7, so
+wide along the east edge. The configuration port has a register stage beside
+each slice. The AHB bridge and the host registers were planned at the north
+end of the strip, but their snapshot and configuration paths reach all four
+ports in one cycle, so they are left to the placer, which puts them near the
+middle of the strip, until those paths have a register near each port. The top routes over the slices only on M7, so
 east-west top wiring uses the channels. The top adds M7 straps over the whole
 die, which land on the slices' M6 pins.
 
