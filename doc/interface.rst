@@ -119,8 +119,9 @@ Top ports
      - 80
      - in, out
      - Scan chains: bits 16p+15:16p belong to slice ``p``, bits 79:64 to the top's
-       own chains (bit 79 is the ``clk_fab`` chain). ``scan_out`` is 0 in functional mode
-       before chains are stitched.
+       own chains (bit 79 is the ``clk_fab`` chain). In functional mode ``scan_out``
+       shows the last flop of each chain and carries no function, so leave it
+       unconnected or ignore it. In the RTL, before chains are stitched, it is 0.
 
 Header timing
   A header is sampled at a rising edge of ``clk_core`` with ``hdr{p}_valid`` high.
