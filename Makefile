@@ -9,10 +9,10 @@ OUT         := build/ci
 include tools/equiv.mk
 include scripts/checks.mk
 
-.PHONY: test model cases bench mutants flow equiv early floorplan scan reset-sim signoff clean
+.PHONY: test model cases bench mutants flow size equiv early floorplan scan reset-sim signoff clean
 
 # Continuous integration: everything below, in order
-test: model cases bench mutants flow equiv early floorplan scan reset-sim
+test: model cases bench mutants flow size equiv early floorplan scan reset-sim
 
 # Reference model and its cases
 model:
@@ -23,11 +23,11 @@ cases:
 	@echo "test: committed cases match the generator"
 	$(PYTHON) model/gen_cases.py --check
 
-# Lock, design description and testbench at each level
+# Lock, design description, testbench and coverage at each level
 bench:
 	@for level in $(LEVELS); do \
-	    echo "test: sign-off lock, design and bench of $$level"; \
-	    signoff run signoff/$$level.toml --only lock,design,bench --out $(OUT)/$$level-function; \
+	    echo "test: sign-off lock, design, bench and coverage of $$level"; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,coverage --out $(OUT)/$$level-function; \
 	done
 
 mutants:
@@ -46,6 +46,13 @@ equiv: flow
 	@echo "test: equivalence of the placed netlists"
 	$(MAKE) equiv-slice NETLIST=build/flow/slice/place.def
 	$(MAKE) equiv-top NETLIST=build/flow/top/place.def
+
+# Cell count of each level's synthesized netlist
+size: flow
+	@for level in $(LEVELS); do \
+	    echo "test: sign-off size of $$level"; \
+	    signoff run signoff/$$level.toml --only size --out $(OUT)/$$level-size; \
+	done
 
 # Constraints and taps of each placed level
 early: flow
