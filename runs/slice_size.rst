@@ -3,7 +3,7 @@ Slice size and the number of conditions
 
 The first synthesis of the whole slice set ``NUM_CONDITIONS``. Both runs used
 the slow corner's RVT, LVT and SLVT libraries with the memories as macros, a
-740.7 ps clock, four threads and the RTL of commit 5de0482's parent, once with
+740.7 ps clock, four threads and the RTL of commit eba4ddf, once with
 the parameter at 8 and once at 10.
 
 .. list-table::
