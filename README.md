@@ -40,7 +40,8 @@ off yet.
 | Cells at first synthesis | 120,000 and 60,000 | 29,116 | 35,988 | s11, t9 |
 | Starting utilization | 56% (slice) | 56.0% | 71% | s11, t9 |
 | Channels between slices | at most 12 um | | 10 um | t9 |
-| Mutants caught | 26 of 30, 14 of 20 | pass, 2 survivors | pass, 1 survivor | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.3%, 99.2% | 99.7%, 99.6% | sign-off `coverage`, `runs/verification.rst` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `runs/verification.rst` |
 
 ## Status
 
@@ -51,7 +52,12 @@ Closed:
   self-checking testbench, whose nine runs pass on the RTL.
 - Both levels are placed from a clean checkout by make, meet the core clock at
   placement, and pass the early sign-off of their constraints and taps. The
-  placed netlist of each level is proved equal to the RTL.
+  placed netlist of each level is proved equal to the RTL, every scan chain of
+  both levels shifts in simulation, and no control output is unknown after
+  reset in a four-state simulation of either level
+  (`runs/scan_shift.rst`, `runs/four_state.rst`).
+- Coverage of 99% of lines and branches at both levels, and the mutation
+  check passes at both.
 - `NUM_CONDITIONS` is 10, the value nearest the planned size; the
   specification records the counts and the corrected size.
 
@@ -60,8 +66,10 @@ Open (each is a row of [signoff/pending](signoff/pending)):
 - Clock trees, routing, GDS and the whole sign-off of both levels. The slice's
   trial global route still has 9,803 overfull gcell edges around memory
   column R.
-- Coverage, which joins CI at RTL freeze, and the flat timing, scan shift and
-  four-state simulation scripts.
+- Flat timing across the hierarchy, which needs the routed parasitics of both levels.
+- One mutant of the top (a clear bit captured in every cycle) survives. By
+  reading of the RTL it changes no output, but the sign-off command's proof did
+  not finish, and no test can catch it (`runs/verification.rst`).
 - The top's crossing entries and its power feed points for the drop analysis.
 - The AHB bridge and host registers are placed by the placer near the middle
   of the strip, not at its north end as planned, because their snapshot and
