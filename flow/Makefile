@@ -48,15 +48,23 @@ top_RTL          ?= $(call rtl_of,$(top_DESIGN))
 top_BLACKBOXES   := arborg_slice
 top_BLOCK_LEFS   := build/flow/slice/arborg_slice.lef
 top_BLOCK_LIBS   := build/flow/slice/arborg_slice_SS.lib
+top_BLOCK_GDS    := build/flow/slice/final.gds
+top_ROUTED_BLOCK_LEF := build/flow/slice/handoff/arborg_slice.lef
+top_ROUTED_BLOCK_LIBS := build/flow/slice/handoff/arborg_slice_SS.lib
+top_ROUTED_BLOCK_LIBS_FAST := build/flow/slice/handoff/arborg_slice_FF.lib
 top_PICTURE_RESOLUTION := 0.25
 top_PICTURE_SCALE := 50%
 
 LEVELS := slice top
-STAGES := floorplan pdn scan place
+STAGES := floorplan pdn scan place cts route final
+
+# Stream-out of the routed levels, with the kit's cell layouts; the memories have none
+STREAM_TECH := $(PLATFORM)/KLayout/asap7.lyt
+CELL_GDS    := $(foreach v,$(FLAVOURS),$(PLATFORM)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
 
 export PLATFORM TECH_LEF CELL_LEFS THREADS HOOKS LAYOUT_DONT_USE
 
-.PHONY: all early clean FORCE slice-abstract $(foreach l,$(LEVELS),$(l)-synth $(addprefix $(l)-,$(STAGES)) $(l)-picture)
+.PHONY: all early clean FORCE slice-abstract slice-handoff $(foreach l,$(LEVELS),$(l)-synth $(addprefix $(l)-,$(STAGES)) $(l)-picture $(l)-route-picture)
 all: slice-place top-place
 
 # Placed databases of both levels, as DEF for the early sign-off run
@@ -114,6 +122,50 @@ $$($(1)_OUT)/place.def: $$($(1)_OUT)/place.inputs
 	@echo "$(1): place"
 	@$$($(1)_RUN) $(LAYOUT) flow/place.tcl 2>&1 | tee $$($(1)_DIR)/place.log
 
+# Stages after placement, timed at the slow and the fast corner, the top on the routed slice's views
+$(1)_LATE_RUN := cd $(ROOT) && LEVEL=$(1) RESULTS=build/flow/$(1) DESIGN_TOP=$($(1)_TOP) SDC_FLOW=constraints/$(1)_func.sdc \
+            MACRO_LEFS="$(MEMORY_LEFS) $($(1)_BLOCK_LEFS)" \
+            LIBS="$(call cell_libs,SS) $(MEMORY_LIBS) $($(1)_ROUTED_BLOCK_LIBS)" \
+            LIBS_FAST="$(call cell_libs,FF) $(MEMORY_LIBS) $($(1)_ROUTED_BLOCK_LIBS_FAST)"
+$(1)_LATE_SHARED := $$($(1)_SHARED) $(ROOT)/flow/clock.tcl \
+            $(addprefix $(ROOT)/,$($(1)_ROUTED_BLOCK_LEF) $($(1)_ROUTED_BLOCK_LIBS) $($(1)_ROUTED_BLOCK_LIBS_FAST))
+
+$(1)-cts: $$($(1)_OUT)/cts.odb
+$(1)-route: $$($(1)_OUT)/route.odb
+$(1)-final: $$($(1)_OUT)/final.gds
+$(1)-route-picture: $$($(1)_OUT)/final.png
+
+$$($(1)_OUT)/cts.inputs: $$($(1)_OUT)/place.def $(addprefix $(ROOT)/,$($(1)_ROUTED_BLOCK_LEF) $($(1)_ROUTED_BLOCK_LIBS) $($(1)_ROUTED_BLOCK_LIBS_FAST)) FORCE
+	@STAMP_SETTINGS=cts ./stamp.sh $$@ $$($(1)_OUT)/place.odb $(ROOT)/flow/cts.tcl $$($(1)_LATE_SHARED)
+$$($(1)_OUT)/cts.odb: $$($(1)_OUT)/cts.inputs
+	@echo "$(1): clock tree"
+	@$$($(1)_LATE_RUN) $(LAYOUT) flow/cts.tcl 2>&1 | tee $$($(1)_DIR)/cts.log
+
+$$($(1)_OUT)/route.inputs: $$($(1)_OUT)/cts.odb FORCE
+	@STAMP_SETTINGS=route ./stamp.sh $$@ $$< $(ROOT)/flow/route.tcl $$($(1)_LATE_SHARED)
+$$($(1)_OUT)/route.odb: $$($(1)_OUT)/route.inputs
+	@echo "$(1): route"
+	@$$($(1)_LATE_RUN) $(LAYOUT) flow/route.tcl 2>&1 | tee $$($(1)_DIR)/route.log
+
+$$($(1)_OUT)/final.inputs: $$($(1)_OUT)/route.odb FORCE
+	@STAMP_SETTINGS=final ./stamp.sh $$@ $$< $(ROOT)/flow/final.tcl $$($(1)_LATE_SHARED)
+$$($(1)_OUT)/final.def: $$($(1)_OUT)/final.inputs
+	@echo "$(1): final"
+	@$$($(1)_LATE_RUN) $(LAYOUT) flow/final.tcl 2>&1 | tee $$($(1)_DIR)/final.log
+
+$$($(1)_OUT)/final.gds: $$($(1)_OUT)/final.def $(ROOT)/flow/stream.py $(addprefix $(ROOT)/,$($(1)_BLOCK_GDS))
+	@echo "$(1): stream"
+	@cd $(ROOT) && STREAM_TOP=$($(1)_TOP) STREAM_TECH=$(STREAM_TECH) STREAM_DEF=$$($(1)_DIR)/final.def STREAM_GDS=$$($(1)_DIR)/final.gds \
+	    STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $($(1)_BLOCK_LEFS)" STREAM_CELL_GDS="$(CELL_GDS) $($(1)_BLOCK_GDS)" \
+	    STREAM_ALLOW_EMPTY='fake.*' python3 flow/stream.py 2>&1 | tee $$($(1)_DIR)/stream.log
+
+$$($(1)_OUT)/final.png: $$($(1)_OUT)/final.def $(ROOT)/flow/picture.tcl
+	@echo "$(1): routed picture"
+	@cd $(ROOT) && PICTURE_DEF=$$($(1)_DIR)/final.def PICTURE=$$($(1)_DIR)/final.png PICTURE_RESOLUTION=$($(1)_PICTURE_RESOLUTION) \
+	    MACRO_LEFS="$(MEMORY_LEFS) $($(1)_BLOCK_LEFS)" $(VIEW) flow/picture.tcl 2>&1 | tee $$($(1)_DIR)/final_picture.log
+	@convert $$@ -resize $($(1)_PICTURE_SCALE) -colors 32 PNG8:$$($(1)_OUT)/final_small.png
+	@echo "$(1): small picture in $$($(1)_DIR)/final_small.png"
+
 $$($(1)_OUT)/place.png: $$($(1)_OUT)/place.def $(ROOT)/flow/picture.tcl
 	@echo "$(1): picture"
 	@cd $(ROOT) && PICTURE_DEF=$$($(1)_DIR)/place.def PICTURE=$$($(1)_DIR)/place.png PICTURE_RESOLUTION=$($(1)_PICTURE_RESOLUTION) \
@@ -138,6 +190,26 @@ $(ROOT)/build/flow/slice/arborg_slice_SS.lib: $(ROOT)/build/flow/slice/abstract.
 	    cd $(ROOT) && LEVEL=slice RESULTS=build/flow/slice DESIGN_TOP=arborg_slice SDC_FLOW=constraints/slice_func.sdc \
 	        MACRO_LEFS="$(MEMORY_LEFS)" LIBS="$$(echo $(call cell_libs,CORNER) | sed "s/CORNER/$$corner/g") $(MEMORY_LIBS)" \
 	        CORNER=$$corner $(LAYOUT) flow/abstract.tcl 2>&1 | tee build/flow/slice/abstract_$$corner.log || exit 1; \
+	done
+
+# Hand-off views of the routed slice for the top, written as the abstract is, from the extracted layout
+slice-final: slice-handoff
+slice-handoff: $(ROOT)/build/flow/slice/handoff/arborg_slice_SS.lib
+
+$(ROOT)/build/flow/slice/handoff/arborg_slice.lef $(ROOT)/build/flow/slice/handoff/arborg_slice_FF.lib: \
+    $(ROOT)/build/flow/slice/handoff/arborg_slice_SS.lib
+
+$(ROOT)/build/flow/slice/handoff.inputs: $(ROOT)/build/flow/slice/final.def FORCE
+	@STAMP_SETTINGS=handoff ./stamp.sh $@ $(ROOT)/build/flow/slice/final.odb $(ROOT)/build/flow/slice/final.spef \
+	    $(ROOT)/flow/abstract.tcl $(slice_SHARED)
+$(ROOT)/build/flow/slice/handoff/arborg_slice_SS.lib: $(ROOT)/build/flow/slice/handoff.inputs
+	@mkdir -p $(ROOT)/build/flow/slice/handoff
+	@for corner in $(CORNERS); do \
+	    echo "slice: hand-off view at $$corner"; \
+	    cd $(ROOT) && LEVEL=slice RESULTS=build/flow/slice DESIGN_TOP=arborg_slice SDC_FLOW=constraints/slice_func.sdc \
+	        MACRO_LEFS="$(MEMORY_LEFS)" LIBS="$$(echo $(call cell_libs,CORNER) | sed "s/CORNER/$$corner/g") $(MEMORY_LIBS)" \
+	        ABSTRACT_STAGE=final ABSTRACT_DIR=build/flow/slice/handoff \
+	        CORNER=$$corner $(LAYOUT) flow/abstract.tcl 2>&1 | tee build/flow/slice/handoff_$$corner.log || exit 1; \
 	done
 
 clean:

@@ -5,6 +5,28 @@ source flow/stitch.tcl
 load_stage scan
 set block [ord::get_db_block]
 
+# Keep cells back from the memories' pin edges, where every pin needs a way out
+if {[info exists pin_keepout]} {
+    set keepout [expr {round($pin_keepout * 1000)}]
+    set strips 0
+    foreach inst [$block getInsts] {
+        if {![string match fake* [[$inst getMaster] getName]]} { continue }
+        set box [$inst getBBox]
+        set pin [[$inst findITerm clk] getBBox]
+        if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+            set x0 [expr {[$box xMin] - $keepout}]
+            set x1 [$box xMin]
+        } else {
+            set x0 [$box xMax]
+            set x1 [expr {[$box xMax] + $keepout}]
+        }
+        set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+        $blockage setSoft
+        incr strips
+    }
+    puts "place: $strips soft blockages of $pin_keepout um beside the memory pin edges"
+}
+
 # Place for timing
 set_routing_layers -signal $routing_layers
 global_placement -timing_driven -density $place_density

@@ -27,7 +27,19 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
-set place_density 0.68
+set place_density 0.55
+set pin_keepout 4.0
 set setup_margin 0
 set slvt_limit 28.0
 set routing_layers M2-M6
+
+# Clock tree
+set cts_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set cts_max_skew 30
+set memory_driver BUFx16f_ASAP7_75t_R
+set delay_buffer BUFx2_ASAP7_75t_R
+set memory_lead 50.0
+set hold_margin 10.0
+
+# Routing
+set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

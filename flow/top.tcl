@@ -38,3 +38,15 @@ set place_density 0.60
 set setup_margin 0
 set slvt_limit 28.0
 set routing_layers M2-M7
+
+# Clock tree
+set trunk_layer M7
+set trunk_buffer BUFx16f_ASAP7_75t_R
+set tap_buffer BUFx12f_ASAP7_75t_R
+set delay_buffer BUFx2_ASAP7_75t_R
+set cts_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set cts_max_skew 30
+set hold_margin 10.0
+
+# Routing
+set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
