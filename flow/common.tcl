@@ -84,7 +84,7 @@ proc report_flavours {} {
     set total 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} { continue }
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [$master isEndCap]} { continue }
         if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
             dict incr counts $flavour
             incr total
