@@ -9,10 +9,10 @@ OUT         := build/ci
 include tools/equiv.mk
 include scripts/checks.mk
 
-.PHONY: test model cases bench mutants flow size equiv early floorplan scan reset-sim signoff clean
+.PHONY: test model cases bench mutants flow size layout equiv early floorplan scan reset-sim signoff clean
 
 # Continuous integration: everything below, in order
-test: model cases bench mutants flow size equiv early floorplan scan reset-sim
+test: model cases bench mutants flow size layout equiv early floorplan scan reset-sim
 
 # Reference model and its cases
 model:
@@ -52,6 +52,13 @@ size: flow
 	@for level in $(LEVELS); do \
 	    echo "test: sign-off size of $$level"; \
 	    signoff run signoff/$$level.toml --only size --out $(OUT)/$$level-size; \
+	done
+
+# Macros and supply grid of each placed level
+layout: flow
+	@for level in $(LEVELS); do \
+	    echo "test: sign-off macros and grid of the placed $$level"; \
+	    signoff run signoff/$$level.toml --only macros,grid -D stage=place --out $(OUT)/$$level-layout; \
 	done
 
 # Constraints and taps of each placed level

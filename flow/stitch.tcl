@@ -110,6 +110,9 @@ proc stitch_domains {domains buffer} {
             puts [format "stitch: chain %2d on %-8s %5d flops" $index $clock [llength $chain]]
         }
     }
+
+    # Join the new output drivers to the supplies
+    global_connect
 }
 
 # Centre of a placed port in microns

@@ -1,10 +1,15 @@
 # Classification slice, hardened once and placed four times in the top
 include = "signoff/slice.limits.toml"
+name = "slice-$stage"
 design = "designs/slice.json"
+
+# The stage whose layout is judged; CI gives "place" for the macros and grid of the placed level
+[vars]
+stage = "final"
 
 [files]
 synth = "build/flow/slice/synth.v"
-def = "build/flow/slice/final.def"
+def = "build/flow/slice/$stage.def"
 gds = "build/flow/slice/final.gds"
 
 # Modes, functional first

@@ -1,10 +1,15 @@
 # Top level: four classification slices, statistics strip and host port
 include = "signoff/top.limits.toml"
+name = "top-$stage"
 design = "design.json"
+
+# The stage whose layout is judged; CI gives "place" for the macros and grid of the placed level
+[vars]
+stage = "final"
 
 [files]
 synth = "build/flow/top/synth.v"
-def = "build/flow/top/final.def"
+def = "build/flow/top/$stage.def"
 gds = "build/flow/top/final.gds"
 
 # Modes, functional first
