@@ -2,13 +2,17 @@ Layout runs
 ===========
 
 Each row is one run of the flow that decided something, in the order the runs were
-made. Timing is the slow corner (SS) after placement, with ideal clocks, 5% derates and
-25 ps of setup uncertainty, from the placer's own estimate of the wires. Hold is that
-of the placed netlist before any hold repair. Area is standard cells and macros. A
-dash means that the run stopped before the step that gives the figure. No run of the
-flow reaches global routing yet. Overflow is given where a trial global route was run
-on the placed database apart from the flow, as the count of overfull gcell edges (the
-slice), and no run has a DRC count. The top's trial routes are in
+made. Up to run s11 and t9 the flow ended at placement, and timing is the slow corner
+(SS) after placement, with ideal clocks, 5% derates and 25 ps of setup uncertainty, from
+the placer's own estimate of the wires. Hold is that of the placed netlist before any
+hold repair. From run s12 and t10 on, the stage reached is the last one run, and timing
+is that of the routed layout on extracted parasitics with the clock tree built, setup
+at SS and hold at the worse of SS and FF, after repair. Area is standard cells and
+macros. A dash means that the run stopped before the step that gives the figure. For
+runs that stop at placement, overflow is given where a trial global route was run on
+the placed database apart from the flow, as the count of overfull gcell edges (the
+slice). For routed runs it is the overflow of the flow's own global route, and DRC is
+the router's marker count on the filled layout. The top's trial routes are in
 ``top_end_channels.rst``.
 
 .. list-table::
@@ -144,6 +148,36 @@ slice), and no run has a DRC count. The top's trial routes are in
      - -
      - 23,260
      - ``top_config_stage.rst``
+   * - s12
+     - slice
+     - detailed routing, stopped
+     - -
+     - -
+     - -
+     - 0
+     - 211,814
+     - -
+     - ``slice_route.rst``
+   * - s13
+     - slice
+     - final
+     - 0.9
+     - 0
+     - 10.8
+     - 0
+     - 0
+     - 24,005
+     - ``slice_route.rst``
+   * - s14
+     - slice
+     - final
+     - 2.7
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 23,990
+     - ``slice_route.rst``
    * - t1
      - top
      - placement
@@ -234,10 +268,30 @@ slice), and no run has a DRC count. The top's trial routes are in
      - -
      - 177,357
      - ``top_config_stage.rst``
+   * - t10
+     - top
+     - final
+     - 22.8
+     - 0
+     - 2.9
+     - 0
+     - 0
+     - 178,401
+     - ``top_route.rst``
+   * - t11
+     - top
+     - final
+     - 14.9
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 178,759
+     - ``top_route.rst``
 
-Runs s11 and t9 are the flow as committed, on the RTL of the same day, and repeat
-byte for byte from a clean build. The top's area
-includes its four slices. ``flow_checks.rst`` records the flow's own constraint checks
-failing on bad inputs, and ``early_signoff.rst`` the sign-off command's early verdicts.
-The pictures ``slice_place.png`` and ``top_place.png`` show the placed layouts of s11 and
-t9.
+Runs s14 and t11 are the flow as committed, built together from a clean build. The
+top's area includes its four slices. ``flow_checks.rst`` records the flow's own
+constraint checks failing on bad inputs, and ``early_signoff.rst`` the sign-off command's
+early verdicts. The pictures ``slice_place.png`` and ``top_place.png`` show the placed
+layouts of s11 and t9, and ``slice_route.png`` and ``top_route.png`` the routed layouts of
+s14 and t11.
