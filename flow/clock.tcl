@@ -100,23 +100,41 @@ proc attach_memory_clocks {net lead root_cell delay_cell} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 
-    # Delay the memory root one buffer at a time, while the lead stays above its least value after
-    # the next buffer; the registers are measured again each time, since the memory root loads their clock
+    # Delay whichever tree is early one buffer at a time: the memory root while the lead stays above
+    # its least value after the next buffer, or the register tree's root until the lead is reached.
+    # The registers are measured again each time, since the memory root loads their clock.
     set memories [lmap iterm [memory_clock_pins] { iterm_name $iterm }]
     set registers [register_clock_pins $clock]
+    set register_root {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $root} { set register_root [$iterm getInst] }
+    }
     set step_delay 30.0
+    set memory_steps 0
+    set register_steps 0
     for {set step 0} {$step < 30} {incr step} {
         set now [expr {[lindex [arrival_spread $registers] 0] - [lindex [arrival_spread $memories] 0]}]
-        if {$now - $step_delay < $lead} { break }
-        insert_buffer -buffer_cell $delay_cell -load_pins [list [iterm_name [$root findITerm A]]] \
-            -location [list $root_x $root_y] -buffer_name clk_memory_delay_$step -net_name clk_memory_delay_$step
+        if {$now < $lead && $register_root ne "" && $memory_steps == 0} {
+            set delayed $register_root
+            set name clk_register_delay_$register_steps
+            incr register_steps
+        } elseif {$now - $step_delay >= $lead && $register_steps == 0} {
+            set delayed $root
+            set name clk_memory_delay_$memory_steps
+            incr memory_steps
+        } else {
+            break
+        }
+        insert_buffer -buffer_cell $delay_cell -load_pins [list [iterm_name [$delayed findITerm A]]] \
+            -location [pin_centre [$delayed findITerm A]] -buffer_name $name -net_name $name
         estimate_parasitics -placement
-        set step_delay [expr {$now - ([lindex [arrival_spread $registers] 0] - [lindex [arrival_spread $memories] 0])}]
+        set step_delay [expr {abs($now - ([lindex [arrival_spread $registers] 0] - [lindex [arrival_spread $memories] 0]))}]
     }
     lassign [arrival_spread $memories] reached least most
     lassign [arrival_spread $registers] mean
-    puts [format "clock: memories at %.1f to %.1f ps, mean %.1f, %.1f ps before the registers' mean of %.1f, %d delay buffers" \
-        $least $most $reached [expr {$mean - $reached}] $mean $step]
+    puts [format "clock: memories at %.1f to %.1f ps, mean %.1f, %.1f ps before the registers' mean of %.1f" \
+        $least $most $reached [expr {$mean - $reached}] $mean]
+    puts "clock: $memory_steps delay buffers ahead of the memory root, $register_steps ahead of the register tree"
 }
 
 # Report latency and skew of every clock, registers and memories apart

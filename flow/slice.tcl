@@ -34,7 +34,7 @@ set slvt_limit 28.0
 set routing_layers M2-M6
 
 # Clock tree
-set cts_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set cts_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set cts_max_skew 30
 set memory_driver BUFx16f_ASAP7_75t_R
 set delay_buffer BUFx2_ASAP7_75t_R

@@ -41,10 +41,10 @@ set routing_layers M2-M7
 
 # Clock tree
 set trunk_layer M7
-set trunk_buffer BUFx16f_ASAP7_75t_R
-set tap_buffer BUFx12f_ASAP7_75t_R
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_R
-set cts_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set cts_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set cts_max_skew 30
 set hold_margin 10.0
 
