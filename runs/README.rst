@@ -178,6 +178,16 @@ the router's marker count on the filled layout. The top's trial routes are in
      - 0
      - 23,990
      - ``slice_route.rst``
+   * - s15
+     - slice
+     - final
+     - 21.1
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - 23,804
+     - ``slice_route.rst``
    * - t1
      - top
      - placement
@@ -288,10 +298,21 @@ the router's marker count on the filled layout. The top's trial routes are in
      - 0
      - 178,759
      - ``top_route.rst``
+   * - t12
+     - top
+     - final
+     - 5.1
+     - 0
+     - 0.9
+     - 0
+     - 0
+     - 178,049
+     - ``top_route.rst``
 
-Runs s14 and t11 are the flow as committed, built together from a clean build. The
-top's area includes its four slices. ``flow_checks.rst`` records the flow's own
+Runs s15 and t12 are the flow as committed. Runs s14 and t11 were built together from
+a clean build, which gave the build times in ``flow/README.rst``. The top's area
+includes its four slices. ``flow_checks.rst`` records the flow's own
 constraint checks failing on bad inputs, and ``early_signoff.rst`` the sign-off command's
 early verdicts. The pictures ``slice_place.png`` and ``top_place.png`` show the placed
 layouts of s11 and t9, and ``slice_route.png`` and ``top_route.png`` the routed layouts of
-s14 and t11.
+s15 and t12.

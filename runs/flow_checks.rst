@@ -24,4 +24,14 @@ The placement stage also stops when more than 28% of the cells are SLVT. That ch
 run on the placed slice (13.2% SLVT) with its limit lowered to 10%, and stopped with
 ``flavours: SLVT share 13.2% is over the limit of 10.0%``.
 
-The committed constraints and both placed levels pass all three checks.
+The stream-out stops when a cell other than the memories has no layout. That check was
+run on the routed slice of run s15 with the memories' allowance removed, and stopped with
+exit 1 and ``stream: 2 cells have no layout: fakeram7_64x256 fakeram7_64x28``, writing no
+GDS.
+
+After the clock tree, the constraint check lets input ports that load nothing pass,
+because the timer then lists them as endpoints (the host address bits that the bridge
+ignores). That change was not run again on the broken constraints above.
+
+The committed constraints and both placed levels pass all three checks, and both routed
+levels pass the stream-out's check.

@@ -81,6 +81,13 @@ none.
      - 2.7
      - 11.8 / 8.0
      - 0
+   * - s15
+     - 33.7
+     - 18.8
+     - -14.1
+     - 21.1
+     - 29.1 / 10.4
+     - 0
 
 Run s13 set the memories' delay against the registers' arrival before the memory tree
 was fed from the clock pin, and that tree slowed the register tree by some 35 ps. Run
@@ -93,6 +100,43 @@ them. Setup into the memories still meets, but with about 80 ps less than planne
 Hold at FF came out 8.0 ps in s14, under the 10 ps margin of the repair, for the same
 reason.
 
+The register tree of s13 and s14 was built of RVT buffers up to ``BUFx12`` and clocked
+the registers 443 to 507 ps after the slice's pin. With the top's trunk in front, that
+missed the budget of 650 ps from the top's pin to any flop (``top_route.rst``). Run s15
+builds both trees of SLVT buffers from ``BUFx8`` to ``BUFx24``. The register tree then
+came out faster than the memory tree, so the delay now goes ahead of whichever root is
+early, here one ``BUFx2`` ahead of the register tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock buffers
+     - Register insertion, routed (ps)
+     - Memories' lead at the tree / routed (ps)
+     - Cells
+     - SLVT
+   * - s14
+     - RVT, up to ``BUFx12``
+     - 443.2 to 506.9
+     - 85 / 133
+     - 41,954
+     - 16.1%
+   * - s15
+     - SLVT, ``BUFx8`` to ``BUFx24``
+     - 289.8 to 324.6
+     - 51 / 65
+     - 39,050
+     - 16.4%
+
+Insertion is the late arrival at SS, with the 5% derate, from the slice's clock pin.
+Run s15 needed less repair, so it has fewer cells for about the same SLVT share.
+
+The sign-off command's slack and electrical checks were run on the routed DEF of s15
+(``signoff run signoff/slice.toml --only slack,electrical``). Every timing and electrical
+item passed, with 23.5 ps of setup slack and 10.2 ps of hold slack. Each check failed on
+one item alone, the open row of ``signoff/pending`` for that check, which nothing fails
+under any more.
+
 Not checked here: the sign-off command's routing, antenna, DRC and LVS checks, and
-the SLVT share of s13, which the flow counted with the fill cells included. s14 has
-16.1% SLVT, counted without them.
+the SLVT share of s13, which the flow counted with the fill cells included.

@@ -8,12 +8,14 @@ at y = 516.40 um and one buffer for each half. Each port has a tap next to its s
 clock pin and one in the statistics logic, and the tree builder worked only below the
 statistics taps and on ``clk_fab``. The slice's insertion, 416.7 ps at the sharpest input
 slew, was read from its SS view. Nine or ten ``BUFx2`` ahead of each statistics tap then
-brought each port's own registers within 12 ps of its slice's registers.
+brought each port's own registers within 12 ps of its slice's registers (four or five
+in t12, whose slice is faster).
 
-The global route finished with no overflow, the tightest gcell at 96% of what the
-detailed router fills with ease, and the detailed router closed in six passes and 23 s.
-No marker was left after finish_route or in the check of the filled layout
-(``tools/logs/top_route_lines.txt``).
+In every run the global route finished with no overflow and the detailed router closed
+in six to eight passes and about 23 s. No marker was left after finish_route or in the
+check of the filled layout (``tools/logs/top_route_lines.txt``). The tightest gcell of
+t12, in the header port buffer column west of slice 1, asked for 114% of what the
+detailed router fills with ease.
 
 .. list-table::
    :header-rows: 1
@@ -21,55 +23,85 @@ No marker was left after finish_route or in the check of the filled layout
    * - Figure
      - t10
      - t11
+     - t12
    * - Slice run under it
      - s13
      - s14
+     - s15
+   * - Clock buffers of both levels
+     - RVT
+     - RVT
+     - SLVT
    * - Setup WNS at SS / FF (ps)
      - 22.8 / 210.4
      - 14.9 / 206.4
+     - 5.1 / 205.7
    * - Hold WNS at SS / FF (ps)
      - 22.4 / 2.9
      - 22.8 / 10.1
+     - 25.4 / 0.9
    * - TNS, setup and hold (ps)
+     - 0
      - 0
      - 0
    * - Global route overflow, router markers
      - 0, 0
      - 0, 0
+     - 0, 0
    * - Late insertion of the top's own ``clk_core`` registers (ps)
      - up to 690.2
      - 666.2 to 702.5
+     - 414.6 to 441.4
    * - Late arrival at the slices' clock pins (ps)
      - 264.4
      - 263.1 to 273.6
+     - 185.2 to 188.5
    * - Late insertion inside the slice (ps)
      - 427.5 to 492.8
      - 443.2 to 506.9
+     - 289.8 to 324.6
+   * - Latest flop in a slice, from the top's pin (ps)
+     - about 757
+     - about 781
+     - about 513
+   * - Spread over both levels (ps)
+     - -
+     - about 115
+     - about 99
    * - Cells, without fill and taps
      - 66,311
      - 69,458
+     - 63,335
    * - SLVT share
      - not counted
      - 22.2%
+     - 14.3%
    * - Utilization, cells and macros over the core
      - 73%
      - 73%
+     - 72%
 
-Run t11 is the flow as committed, built from a clean build together with s14. The
-repair on extracted routes kept one round in t11, which raised hold at FF to 10.1 ps.
-In t10 it kept none and hold at FF stayed at 2.9 ps, because the extracted wires are
-faster than the global routes that the earlier repair saw.
+Insertion is the late arrival at SS with the 5% derate, counted from the top's clock pin
+with its driving cell, and read from each level's own report. The figures through a
+slice add the arrival at its clock pin to the slice's own insertion, so they were not
+measured flat.
 
-The budget of 650 ps of insertion from the top's pin to any flop is missed. In t11 the
-latest flop in a slice is clocked at about 274 + 507 = 781 ps, and the top's own
-registers, delayed to match, at 666 to 703 ps. About 270 ps are spent from the pin to
-the slices' pins, in the port driver, three trunk levels and a tap over some 640 um of
-wire, and 443 to 507 ps inside the slice. The spread over both levels, from 666 ps at
-the top to 781 ps in a slice, is about 115 ps against the limit of 120 ps, read from
-these figures and not measured flat. The slice's tree would have to be faster, or the
-trunk shorter, to meet the insertion budget, and the top's registers would follow.
+Runs t10 and t11 missed the budget of 650 ps of insertion from the top's pin to any
+flop. About 270 ps were spent from the pin to the slices' pins, in the port driver, three
+trunk levels and a tap over some 640 um of wire, and up to 507 ps inside the slice. Run
+t12 builds the trunk, the taps and both levels' trees of SLVT buffers, with the slice of
+run s15 under it. The latest flop is then clocked at about 513 ps, and the spread over
+both levels, from 415 ps at the top to 513 ps in a slice, is about 99 ps against the
+limit of 120 ps.
 
-The SLVT share over all levels of t11, four slices of s14 and the top, is 17.9%
-(42,403 of 237,274 cells). Not checked here: flat timing of both levels and the sign-off
-command's checks of the top. The SLVT share of t10 was counted with the fill cells
-included and is not given.
+The repair on extracted routes kept one round in t11, which raised hold at FF to 10.1 ps.
+In t10 and t12 it kept no round that improved hold, so hold at FF stayed under the 10 ps
+margin of the earlier repair (2.9 and 0.9 ps), because the extracted wires are faster
+than the global routes that the earlier repair saw. In t12 it left four pins at or over
+the router's own slew and load limits, while the final report of the SDC's limits lists
+none. The SLVT share over all levels of t12, four slices of s15 and the top, is 15.8%
+(34,721 of 219,535 cells).
+
+Not checked here: flat timing of both levels, the project's own clock measurement, and
+the sign-off command's checks of the top. The SLVT share of t10 was counted with the
+fill cells included and is not given.
