@@ -43,11 +43,11 @@ signoff_checks_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: flat-timing flat-timing-faults measure measure-faults
 
-# Three modes at SS and FF, four sessions of one thread at a time: 2.5 min
+# Three modes at SS and FF, four sessions of one thread at a time: 3 min
 flat-timing:
 	$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/flat_timing/run.py $(FLAT_TIMING_ARGS) --out $(FLAT_OUT)/run
 
-# Leave out u_slice3's parasitics, then ask for 20 ps of slack: 2.5 min
+# Leave out u_slice3's parasitics, then ask for 20 ps of slack: 2.4 min
 flat-timing-faults:
 	@$(call signoff_checks_expect,$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/flat_timing/run.py $(FLAT_DESIGN) \
 	    $(call flat_spefs,u_slice0 u_slice1 u_slice2) --constraints $(SIGNOFF_CHECKS_ROOT)/constraints \
@@ -55,12 +55,12 @@ flat-timing-faults:
 	@$(call signoff_checks_expect,$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/flat_timing/run.py $(FLAT_TIMING_ARGS) \
 	    --modes func --corners SS --margin 20 --out $(FLAT_OUT)/faults/margin,1,slack under a 20 ps margin)
 
-# Clock at SS, TT and FF, three sessions of one thread, and both layouts: 1.5 min
+# Clock at SS, TT and FF, three sessions of one thread, and both layouts: 1.2 min
 measure:
 	$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/measure/measure.py $(MEASURE_ARGS) --top-def $(FLAT_TOP)/final.def \
 	    --out $(MEASURE_OUT)/run
 
-# Ask for 20 ps of skew, then move slice 1 north by 3 um in a copy of the top: 4 min
+# Ask for 20 ps of skew, then move slice 1 north by 3 um in a copy of the top: 2.9 min
 measure-faults:
 	@$(call signoff_checks_expect,$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/measure/measure.py $(MEASURE_ARGS) \
 	    --top-def $(FLAT_TOP)/final.def --max-skew 20 --out $(MEASURE_OUT)/faults/skew,1,skew over 20 ps)

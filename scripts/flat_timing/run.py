@@ -110,19 +110,21 @@ def fingerprints(paths):
     return found
 
 
-# List the files that changed since the flow stamped a stage with them
+# List the layout files that changed since the flow stamped a stage with them. Scripts and
+# settings listed in a stamp are left out, since editing them does not change a layout.
 def stale_stamps(stamps):
     stale = []
     for stamp in stamps:
         if not os.path.isfile(stamp):
             stale.append(f"missing stamp {stamp}")
             continue
+        results = os.path.dirname(os.path.dirname(os.path.abspath(stamp))) + os.sep
         with open(stamp) as lines:
             listed = [line.split(None, 1) for line in lines if re.match(r"[0-9a-f]{64}\s", line)]
+        listed = [(digest, path.strip()) for digest, path in listed if os.path.abspath(path.strip()).startswith(results)]
         if not listed:
-            stale.append(f"no file listed in {stamp}")
+            stale.append(f"no layout file listed in {stamp}")
         for digest, path in listed:
-            path = path.strip()
             if not os.path.isfile(path) or fingerprints([path])[path] != digest:
                 stale.append(f"{path} changed since {stamp} was written")
     return stale
