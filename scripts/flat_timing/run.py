@@ -14,6 +14,7 @@ from concurrent.futures import ThreadPoolExecutor
 HERE = os.path.dirname(os.path.abspath(__file__))
 FLAVOURS = ("R", "L", "SL")
 MEMORIES = ("fakeram7_64x256", "fakeram7_64x28", "fakeregfile_128x64")
+LAYOUT_FILES = (".odb", ".def", ".lef", ".lib", ".v", ".spef", ".gds")
 PRINTING = threading.Lock()
 
 
@@ -118,10 +119,9 @@ def stale_stamps(stamps):
         if not os.path.isfile(stamp):
             stale.append(f"missing stamp {stamp}")
             continue
-        results = os.path.dirname(os.path.dirname(os.path.abspath(stamp))) + os.sep
         with open(stamp) as lines:
             listed = [line.split(None, 1) for line in lines if re.match(r"[0-9a-f]{64}\s", line)]
-        listed = [(digest, path.strip()) for digest, path in listed if os.path.abspath(path.strip()).startswith(results)]
+        listed = [(digest, path.strip()) for digest, path in listed if path.strip().endswith(LAYOUT_FILES)]
         if not listed:
             stale.append(f"no layout file listed in {stamp}")
         for digest, path in listed:
