@@ -49,7 +49,7 @@ if {[llength $missing]} {
 }
 progress "annotation checked"
 
-# Summarize the worst slack, the total and the violators of one check
+# Collect the worst slack of every violating endpoint
 proc endpoint_slacks {delay} {
     set worst {}
     foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {

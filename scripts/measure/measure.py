@@ -110,6 +110,8 @@ def level_figures(name, path, masters, sites):
         flavours[match.group(1)] += 1
 
     # Take the core from the rows
+    if rows[0][0] not in sites:
+        raise Failure(f"{name}: no LEF size for site {rows[0][0]}")
     site_width, site_height = sites[rows[0][0]]
     x0 = min(row[1] for row in rows) / units
     y0 = min(row[2] for row in rows) / units
