@@ -177,7 +177,15 @@ Before and after
 
 An earlier run of the same scripts on top run t11 and slice run s14 passed, with the
 header paths at 8.87 ps and more. The clock trees of t12 and s15 moved the slice's flops
-earlier against the mean of both levels.
+later than the top's, and with them the flat mean.
+
+The top was then rebuilt at 09:00 on slice run s15, from changes to the flow that were
+not yet committed (``final.v`` of the top ``c8ee12441ab8``). That layout passes flat
+in 164 s, with the worst setup inside the slices as alone and the header paths at 31.49
+ps and more. The top's own run on the hand-off views reports a hold miss of -0.81 ps at
+FF on ``u_slice2/hdr_data[845]``, and flat the same path has 19.60 ps, so that miss is
+an artefact of the view. The worst flat hold at FF, 7.41 ps, is on the top's result
+outputs (``result_match[92]`` to ``res0_match[92]``).
 
 .. list-table::
    :header-rows: 1
@@ -185,18 +193,31 @@ earlier against the mean of both levels.
    * - Figure
      - t11 on s14
      - t12 on s15
+     - top of 09:00 on s15
    * - Setup WNS at SS (ps), worst path
      - 2.72, inside a slice
      - -5.15, header into ``u_slice2``
+     - 21.14, inside a slice
    * - Worst setup across a slice edge at SS (ps)
      - 8.87
      - -5.15
+     - 31.49
    * - Hold WNS at SS / FF (ps)
      - 22.78 / 10.08
      - 25.43 / 3.08
+     - 21.63 / 7.41
+   * - Worst hold across a slice edge at FF (ps)
+     - 21.60
+     - 21.98
+     - 19.60
+   * - Top alone, hold WNS at FF (ps)
+     - 10.08
+     - 0.91
+     - -0.81
    * - Result
      - pass
      - fail
+     - pass
 
 Failing inputs
 --------------

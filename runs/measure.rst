@@ -150,6 +150,11 @@ memories' LEF, which was mended before the run above.
      - fail
      - pass
 
+The top rebuilt at 09:00 on slice run s15, from changes to the flow that were not yet
+committed (``final.def`` of the top ``df904ec19b35``), also passes in 65 s. At SS its
+insertion is 445.62 ps and its skew 40.47 ps. Its SLVT share is 12.03% at the top and
+15.18% in all, and its utilization 72.42%. The slice and the channels are unchanged.
+
 The flow's own figures for t12 add the late arrival at the slices' pins to the slice's
 late insertion, about 513 ps and a spread of about 99 ps with the 5% derate. The flat
 figures without derates are those above.
