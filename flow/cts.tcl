@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/clock.tcl
 load_stage place
 set block [ord::get_db_block]
+if {![info exists repair_setup_margin]} { set repair_setup_margin $setup_margin }
 
 # Take the memory clock pins off the register tree
 if {[info exists memory_lead]} {
@@ -34,7 +35,7 @@ report_tree "cts: before repair"
 
 # Repair setup at the slow corner and hold at both
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage cts
 set block [ord::get_db_block]
+if {![info exists repair_setup_margin]} { set repair_setup_margin $setup_margin }
 set_routing_layers -signal $routing_layers
 
 # Route globally, which stops on any overflow
@@ -13,7 +14,7 @@ global_route -congestion_report_file $results/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "route: global"
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

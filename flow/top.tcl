@@ -40,6 +40,7 @@ set slvt_limit 28.0
 set routing_layers M2-M7
 
 # Clock tree
+set repair_setup_margin 15
 set trunk_layer M7
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx12f_ASAP7_75t_SL
