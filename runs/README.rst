@@ -308,11 +308,21 @@ the router's marker count on the filled layout. The top's trial routes are in
      - 0
      - 178,049
      - ``top_route.rst``
+   * - t13
+     - top
+     - final
+     - 32.2
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - 177,940
+     - ``top_route.rst``
 
-Runs s15 and t12 are the flow as committed. Runs s14 and t11 were built together from
+Runs s15 and t13 are the flow as committed. Runs s14 and t11 were built together from
 a clean build, which gave the build times in ``flow/README.rst``. The top's area
 includes its four slices. ``flow_checks.rst`` records the flow's own
 constraint checks failing on bad inputs, and ``early_signoff.rst`` the sign-off command's
 early verdicts. The pictures ``slice_place.png`` and ``top_place.png`` show the placed
 layouts of s11 and t9, and ``slice_route.png`` and ``top_route.png`` the routed layouts of
-s15 and t12.
+s15 and t13.

@@ -24,27 +24,34 @@ detailed router fills with ease.
      - t10
      - t11
      - t12
+     - t13
    * - Slice run under it
      - s13
      - s14
+     - s15
      - s15
    * - Clock buffers of both levels
      - RVT
      - RVT
      - SLVT
+     - SLVT
    * - Setup WNS at SS / FF (ps)
      - 22.8 / 210.4
      - 14.9 / 206.4
      - 5.1 / 205.7
+     - 32.2 / 215.0
    * - Hold WNS at SS / FF (ps)
      - 22.4 / 2.9
      - 22.8 / 10.1
      - 25.4 / 0.9
+     - 21.6 / -0.8
    * - TNS, setup and hold (ps)
      - 0
      - 0
      - 0
+     - 0 / -5.9
    * - Global route overflow, router markers
+     - 0, 0
      - 0, 0
      - 0, 0
      - 0, 0
@@ -52,33 +59,41 @@ detailed router fills with ease.
      - up to 690.2
      - 666.2 to 702.5
      - 414.6 to 441.4
+     - 425.4 to 445.2
    * - Late arrival at the slices' clock pins (ps)
      - 264.4
      - 263.1 to 273.6
      - 185.2 to 188.5
+     - 191.3 to 197.7
    * - Late insertion inside the slice (ps)
      - 427.5 to 492.8
      - 443.2 to 506.9
+     - 289.8 to 324.6
      - 289.8 to 324.6
    * - Latest flop in a slice, from the top's pin (ps)
      - about 757
      - about 781
      - about 513
+     - about 522
    * - Spread over both levels (ps)
      - -
      - about 115
      - about 99
+     - about 97
    * - Cells, without fill and taps
      - 66,311
      - 69,458
      - 63,335
+     - 62,502
    * - SLVT share
      - not counted
      - 22.2%
      - 14.3%
+     - 12.0%
    * - Utilization, cells and macros over the core
      - 73%
      - 73%
+     - 72%
      - 72%
 
 Insertion is the late arrival at SS with the 5% derate, counted from the top's clock pin
@@ -102,6 +117,49 @@ the router's own slew and load limits, while the final report of the SDC's limit
 none. The SLVT share over all levels of t12, four slices of s15 and the top, is 15.8%
 (34,721 of 219,535 cells).
 
-Not checked here: flat timing of both levels, the project's own clock measurement, and
-the sign-off command's checks of the top. The SLVT share of t10 was counted with the
+The project's own clock measurement, flat and without derates from the top's pin after
+its driving cell, confirmed the budget on t12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, all flops (ps)
+     - Skew (ps)
+     - Slices' flops (ps)
+     - Top's flops (ps)
+   * - SS
+     - 394.9 to 436.7
+     - 41.9
+     - 400.5 to 436.7
+     - 394.9 to 420.4
+   * - TT
+     - 304.7 to 348.8
+     - 44.1
+     - 316.6 to 348.8
+     - 304.7 to 326.1
+   * - FF
+     - 254.8 to 304.7
+     - 49.9
+     - 273.6 to 304.7
+     - 254.8 to 273.7
+
+Flat timing of t12 with its four slices, in all three modes at SS and FF, failed on
+setup at SS by 5.15 ps, on three header bits of slice 2 alone, TNS -12.8 ps::
+
+    func     SS  setup       -5.15  hdr2_data[845] -> u_slice2/u_extractor.in_data_q[845]$_DFF_P_/D
+
+The top timed these paths through the slice's view with 5.1 ps to spare. Flat hold was
+25.4 ps at SS and 3.1 ps at FF, and every shift and capture check met.
+
+Run t13 repairs the top's setup from the tree on with a margin of 15 ps. The header
+paths into the slices then came out 31.5 ps or more flat, and flat timing of t13 passed
+in every mode and corner: 21.1 ps of setup at SS, inside a slice, and 7.4 ps of hold at
+FF. Through the slice's view the top reads hold at FF 0.8 ps short, on the slices'
+header pins (``u_slice2/hdr_data[845]``, TNS -5.9 ps), which flat timing of the same
+paths does not show. The clock measurement of t13 gave 405.2 to 445.6 ps of insertion and
+40.5 ps of skew at SS, 313.3 to 356.1 ps and 42.8 ps at TT, and 261.7 to 311.1 ps and
+49.4 ps at FF. Its SLVT share over all levels is 15.2%.
+
+Not checked here: the sign-off command's checks of the top. The SLVT share of t10 was counted with the
 fill cells included and is not given.
