@@ -137,9 +137,9 @@ hand-off views):
      - 10.36
      - 10.36
 
-Hold inside the slices is the same flat as alone, since every slice path that is close
-to hold lies wholly inside. The top's tightest hold paths (``cfg_stage3_rdata``
-registers) gain 2 ps flat.
+Hold at the slices' flops is the same flat as alone, 10.36 ps at FF. The setup figure
+of the top alone ends at a slice pin, and the flat one at the top's own flops, since the
+same path flat ends inside the slice.
 
 Header paths into the slices
 ----------------------------
