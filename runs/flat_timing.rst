@@ -223,18 +223,18 @@ Failing inputs
 --------------
 
 ``make flat-timing-faults`` runs the functional mode at SS twice and passes only if
-each run fails as expected. With the parasitics of ``u_slice3`` left out, the session
-stops at the annotation check with status 2::
+each run fails as expected. The run below is on the top of 09:00. With the parasitics
+of ``u_slice3`` left out, the session stops at the annotation check with status 2::
 
     flat: FAIL, 43080 drivers with loads lack parasitics, such as u_slice3/_32518_/Y ...
-    flat_timing: FAIL, could not time every mode and corner (63 s)
+    flat_timing: FAIL, could not time every mode and corner (40 s)
 
-With ``--margin 20``, which asks for 20 ps of slack and is given for the demonstration
+With ``--margin 50``, which asks for 50 ps of slack and is given for the demonstration
 only, the run ends with status 1 after printing its figures::
 
-    flat_timing: FAIL, slack under 20.00 ps: func SS setup -5.15 ps (82 s)
+    flat_timing: FAIL, slack under 50.00 ps: func SS setup 21.14 ps, func SS hold 21.63 ps (69 s)
 
-The target took 2.4 min. Two more bad inputs were refused in runs by hand. A session on
+The target took 1.8 min. Two more bad inputs were refused in runs by hand. A session on
 the slice alone with the SLVT sequential Liberty left out stopped at the link::
 
     flat: FAIL, cells with no timing view: SDFHx1_ASAP7_75t_SL 103 SDFHx2_ASAP7_75t_SL 35 ...

@@ -162,8 +162,8 @@ figures without derates are those above.
 Failing inputs
 --------------
 
-``make measure-faults`` passes only if both of these runs fail with status 1. With
-``--max-skew 20``, given for the demonstration only::
+``make measure-faults`` passes only if both of these runs fail with status 1. They were
+run on t12 and s15. With ``--max-skew 20``, given for the demonstration only::
 
     measure: FAIL, skew 41.86 ps at SS over 20.0 ps
 

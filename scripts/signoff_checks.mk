@@ -47,13 +47,13 @@ signoff_checks_default_goal := $(.DEFAULT_GOAL)
 flat-timing:
 	$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/flat_timing/run.py $(FLAT_TIMING_ARGS) --out $(FLAT_OUT)/run
 
-# Leave out u_slice3's parasitics, then ask for 20 ps of slack: 2.4 min
+# Leave out u_slice3's parasitics, then ask for 50 ps of slack: 1.8 min
 flat-timing-faults:
 	@$(call signoff_checks_expect,$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/flat_timing/run.py $(FLAT_DESIGN) \
 	    $(call flat_spefs,u_slice0 u_slice1 u_slice2) --constraints $(SIGNOFF_CHECKS_ROOT)/constraints \
 	    --modes func --corners SS --out $(FLAT_OUT)/faults/no_spef,2,missing slice parasitics)
 	@$(call signoff_checks_expect,$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/flat_timing/run.py $(FLAT_TIMING_ARGS) \
-	    --modes func --corners SS --margin 20 --out $(FLAT_OUT)/faults/margin,1,slack under a 20 ps margin)
+	    --modes func --corners SS --margin 50 --out $(FLAT_OUT)/faults/margin,1,slack under a 50 ps margin)
 
 # Clock at SS, TT and FF, three sessions of one thread, and both layouts: 1.2 min
 measure:
