@@ -179,8 +179,8 @@ An earlier run of the same scripts on top run t11 and slice run s14 passed, with
 header paths at 8.87 ps and more. The clock trees of t12 and s15 moved the slice's flops
 later than the top's, and with them the flat mean.
 
-The top was then rebuilt at 09:00 on slice run s15, from changes to the flow that were
-not yet committed (``final.v`` of the top ``c8ee12441ab8``). That layout passes flat
+Top run t13, on slice run s15, repairs setup with a margin of 15 ps from the clock tree
+on (``final.v`` of the top ``c8ee12441ab8``). It passes flat
 in 164 s, with the worst setup inside the slices as alone and the header paths at 31.49
 ps and more. The top's own run on the hand-off views reports a hold miss of -0.81 ps at
 FF on ``u_slice2/hdr_data[845]``, and flat the same path has 19.60 ps, so that miss is
@@ -193,7 +193,7 @@ outputs (``result_match[92]`` to ``res0_match[92]``).
    * - Figure
      - t11 on s14
      - t12 on s15
-     - top of 09:00 on s15
+     - t13 on s15
    * - Setup WNS at SS (ps), worst path
      - 2.72, inside a slice
      - -5.15, header into ``u_slice2``
@@ -223,7 +223,7 @@ Failing inputs
 --------------
 
 ``make flat-timing-faults`` runs the functional mode at SS twice and passes only if
-each run fails as expected. The run below is on the top of 09:00. With the parasitics
+each run fails as expected. The run below is on t13. With the parasitics
 of ``u_slice3`` left out, the session stops at the annotation check with status 2::
 
     flat: FAIL, 43080 drivers with loads lack parasitics, such as u_slice3/_32518_/Y ...

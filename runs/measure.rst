@@ -150,8 +150,8 @@ memories' LEF, which was mended before the run above.
      - fail
      - pass
 
-The top rebuilt at 09:00 on slice run s15, from changes to the flow that were not yet
-committed (``final.def`` of the top ``df904ec19b35``), also passes in 65 s. At SS its
+Top run t13 on slice run s15 (``final.def`` of the top ``df904ec19b35``) also passes,
+in 65 s. At SS its
 insertion is 445.62 ps and its skew 40.47 ps. Its SLVT share is 12.03% at the top and
 15.18% in all, and its utilization 72.42%. The slice and the channels are unchanged.
 
