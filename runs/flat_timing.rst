@@ -180,9 +180,8 @@ header paths at 8.87 ps and more. The clock trees of t12 and s15 moved the slice
 later than the top's, and with them the flat mean.
 
 Top run t13, on slice run s15, repairs setup with a margin of 15 ps from the clock tree
-on (``final.v`` of the top ``c8ee12441ab8``). It passes flat
-in 164 s, with the worst setup inside the slices as alone and the header paths at 31.49
-ps and more. The top's own run on the hand-off views reports a hold miss of -0.81 ps at
+on (``final.v`` of the top ``c8ee12441ab8``). It passes flat in 164 s, with the worst
+setup inside the slices as alone and the header paths at 31.49 ps and more. The top's own run on the hand-off views reports a hold miss of -0.81 ps at
 FF on ``u_slice2/hdr_data[845]``, and flat the same path has 19.60 ps, so that miss is
 an artefact of the view. The worst flat hold at FF, 7.41 ps, is on the top's result
 outputs (``result_match[92]`` to ``res0_match[92]``).
