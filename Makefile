@@ -8,11 +8,12 @@ OUT         := build/ci
 
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/signoff_checks.mk
 
-.PHONY: test model cases bench mutants flow size layout equiv early floorplan scan reset-sim signoff clean
+.PHONY: test model cases bench mutants flow size layout equiv early floorplan scan reset-sim timing signoff clean
 
 # Continuous integration: everything below, in order
-test: model cases bench mutants flow size layout equiv early floorplan scan reset-sim
+test: model cases bench mutants flow size layout equiv early floorplan scan reset-sim timing
 
 # Reference model and its cases
 model:
@@ -36,16 +37,16 @@ mutants:
 	    signoff run signoff/$$level.toml --only mutants -j 8 --out $(OUT)/$$level-mutants; \
 	done
 
-# Layout of both levels as far as the flow goes
+# Layout of both levels through routing and the GDS
 flow:
 	@echo "test: layout flow of both levels"
-	$(MAKE) -C flow slice-place top-place
+	$(MAKE) -C flow slice-final top-final
 
 # Last netlist of each level against the RTL
 equiv: flow
-	@echo "test: equivalence of the placed netlists"
-	$(MAKE) equiv-slice NETLIST=build/flow/slice/place.def
-	$(MAKE) equiv-top NETLIST=build/flow/top/place.def
+	@echo "test: equivalence of the routed netlists"
+	$(MAKE) equiv-slice NETLIST=build/flow/slice/final.def
+	$(MAKE) equiv-top NETLIST=build/flow/top/final.def
 
 # Cell count of each level's synthesized netlist
 size: flow
@@ -85,9 +86,18 @@ reset-sim: flow
 	@echo "test: four-state reset of both levels"
 	$(MAKE) four-state
 
+# Routed slack: the slice's own, then both levels flat, and the clock measurements
+timing: flow
+	@echo "test: sign-off slack and electrical checks of the routed slice"
+	signoff run signoff/slice.toml --only slack,electrical --out $(OUT)/slice-timing
+	@echo "test: flat timing of both levels"
+	$(MAKE) flat-timing
+	@echo "test: clock, threshold, utilization and channel measurements"
+	$(MAKE) measure
+
 # Whole sign-off of every level, the slice first
 signoff:
-	$(MAKE) -C flow slice-place top-place
+	$(MAKE) -C flow slice-final top-final
 	signoff run signoff/slice.toml
 	signoff run signoff/top.toml
 
