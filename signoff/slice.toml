@@ -87,3 +87,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in layout; the RTL ties the scan outputs low"
+
+# Inputs that the logic does not read
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "scan_mode"]
+reason = "every slice register is a whole word, so the byte offset is not decoded; the slice has no test-mode logic, since it has no clock gate or asynchronous reset to bypass"

@@ -1,0 +1,63 @@
+Whole sign-off of the slice
+===========================
+
+The slice was built from a clean clone of commit b0c8cd1 to its GDS by
+``make -C flow slice-final top-final`` (slice run as s15) and given to the
+whole sign-off run, every mode and corner, with eight jobs::
+
+    signoff run signoff/slice.toml -j 8 --out build/signoff/slice-whole
+
+It took 45 minutes. The verdict was ``SIGNOFF FAIL``, but every failing item
+was an open row of the list that nothing failed under any more. Besides those,
+three items stayed open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause and what followed
+   * - structure
+     - 3 unread inputs: ``cfg_addr[0]``, ``cfg_addr[1]``, ``scan_mode``
+     - Every slice register is a whole word, and the slice has no test-mode
+       logic; the configuration now allows these three with that reason.
+   * - ir
+     - VSS 1.648% (at most 1.5), 11.5 mV at the address table of condition 2;
+       VDD passes
+     - The address-table column stands in the middle of the slice, farthest
+       from the M6 pins of both sides. Still open.
+   * - record
+     - no row in ``runs/signoff.csv``
+     - Still open: no run has been made with ``--record``.
+
+The lines of the other checks::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed          the design has 29069 of the 80000 cells planned
+    PASS  bench        12 of 12 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  sdc          29 of 29 items passed
+    antenna, equiv, crossings, grid, lvs, placement, parasitics, electrical, slack,
+    corners, rtl, macros, power, routing, gatesim, drc, clocks, levels:
+                       every item passed but the open row of the list
+    figures: die_area_um2=40245 core_area_um2=39366 cell_area_um2=6313.8 power_mw=194.85
+             setup_slack_ns=0.023533 hold_slack_ns=0.010244 timed_endpoints=61872
+
+Notes that the command printed with them:
+
+* ``rtl``: 113 of 29,145 compare points, in the extractor's hash registers,
+  rest on 20,000 random cycles, not on a proof.
+* ``drc``: the deck ran on 85 of the die's 425 windows, and 42,170 markers lie
+  in nine rules that stock blocks break too.
+* ``slack`` and ``power``: paths and power of the memories are estimates,
+  since their views are typical only.
+* ``lvs``: the kit has no LVS deck; metal and vias were traced to the cells'
+  pins, and the memories are black boxes.
+
+The rows that nothing failed under were taken off the list of open items. The
+top's whole run was started after the slice's, in the same clone, and had not
+finished when this record was written.
