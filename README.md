@@ -24,21 +24,22 @@ commit 8c5502a, with extracted parasitics; the flat timing and the clock
 measurements are on the same two layouts ([runs/flat_timing.rst](runs/flat_timing.rst),
 [runs/measure.rst](runs/measure.rst)). The bench, coverage and mutant figures
 are the sign-off command's, on the RTL of commit 8c5502a
-([runs/verification.rst](runs/verification.rst)). No whole sign-off has passed:
-nothing is signed off yet.
+([runs/verification.rst](runs/verification.rst)). The slice's whole sign-off
+ran on a clean build of commit b0c8cd1
+([runs/slice_signoff.rst](runs/slice_signoff.rst)). Nothing is signed off yet.
 
 | Target | Limit | Slice (s15) | Top (t13) | Source |
 | --- | --- | --- | --- | --- |
 | Core clock, setup at SS | 740.7 ps | WNS +21.1 ps, TNS 0 | WNS +32.2 ps, TNS 0 | routed, extracted |
 | Hold at SS and FF | 0 ps | +29.1 ps, +10.4 ps | +21.6 ps, -0.8 ps on the slice's view | routed, extracted |
 | Flat timing, every mode, SS and FF | 0 ps | | setup +21.1 ps, hold +7.4 ps | flat timing of t13 with four s15 slices |
-| Sign-off slack and electrical | pass | pass (setup +23.5 ps, hold +10.2 ps) | not run | `signoff --only slack,electrical` |
+| Sign-off slack and electrical | pass | pass (setup +23.5 ps, hold +10.2 ps) | not run | slice's whole sign-off |
 | Router overflow and DRC markers | 0 | 0, 0 | 0, 0 | s15, t13 |
 | Clock insertion, top pin to any flop, SS | at most 650 ps | | 446 ps | measure |
 | Clock skew, SS | at most 120 ps | | 40.5 ps | measure |
 | SLVT share | at most 28% | 16.4% | 12.0% (15.2% in all) | measure |
 | Port budgets (headers 45%, results 40%, AHB 40%) | sign-off `sdc` | pass (early) | pass (early) | early sign-off |
-| Static IR drop | 1.5% a level | not run | not run | |
+| Static IR drop | 1.5% a level | VSS 1.65%, VDD within | not run | slice's whole sign-off |
 | Latency, header pins to result pins | at most 16, identical | | 14 in every run | bench, `FIGURE latency_cycles` |
 | Throughput | 1 header a cycle a port | | 1.000 | bench run `workload` |
 | Cells at first synthesis | 120,000 and 60,000 | 29,116 | 35,988 | sign-off `size` |
@@ -69,8 +70,10 @@ Closed:
 
 Open (each sign-off item is a row of [signoff/pending](signoff/pending)):
 
-- No whole sign-off has been recorded at either level, so the layout, deck,
-  power and drop checks have no verdict yet, and RTL freeze is not declared.
+- The slice's whole sign-off passes every check but two: its static drop on
+  VSS is 1.65% against 1.5%, at the address-table column in the middle of the
+  slice, and no run has been recorded with `--record`. The top's whole
+  sign-off has not finished a run yet. RTL freeze is not declared.
 - The top's own timing, read through the slice's hand-off view, shows hold
   0.8 ps short at FF on slice 2's header pins, where flat timing has 19.6 ps;
   the top's sign-off configuration still names the slice's placed views.
