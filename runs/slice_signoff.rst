@@ -61,3 +61,17 @@ Notes that the command printed with them:
 The rows that nothing failed under were taken off the list of open items. The
 top's whole run was started after the slice's, in the same clone, and had not
 finished when this record was written.
+
+The top's whole run
+-------------------
+
+The top's whole run, in the same clone, was stopped after 13 minutes to free the
+machine, with these checks done::
+
+    PASS  lock, design, bench (13 of 13), coverage, size, mutants (survivor 94 as before)
+    OPEN  structure    28 unread inputs: ahb_haddr[12] to [31], ahb_hburst, ahb_hprot and one more
+    equiv, antenna, rtl, gatesim: every item passed but the open row of the list
+
+The top's configuration now allows the 27 named inputs with their reason, and
+the four rows that nothing failed under were taken off the list. The layout,
+timing, deck, power and drop checks of the top have no verdict yet.
