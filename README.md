@@ -102,6 +102,8 @@ proves each routed netlist equal to the RTL, checks the floorplan and scan
 targets, simulates a shift through every scan chain and a four-state reset,
 and times the routed slice, both levels flat, and the clock tree. `make
 signoff` builds both levels and runs the whole sign-off, the slice first.
+From a clean clone of commit 4b765b4, `make test` passed in 64 minutes on a
+15-core machine that was running other jobs.
 
 You need the installed sign-off command `signoff`, OpenROAD, Verilator and
 the tools listed in [tools/README.rst](tools/README.rst), which also says
