@@ -1,5 +1,5 @@
 # Top level: four classification slices, statistics strip and host port
-include = "signoff/top.limits.toml"
+include = ["signoff/top.limits.toml", "signoff/top_sources.toml"]
 name = "top-$stage"
 design = "design.json"
 
@@ -25,12 +25,12 @@ sdc = ["constraints/top_shift.sdc"]
 name = "capture"
 sdc = ["constraints/top_capture.sdc"]
 
-# The hardened slice, with its views from the slice's own flow
+# The hardened slice, with the hand-off views of its routed layout
 [[macro]]
 name = "arborg_slice"
-lef = "build/flow/slice/arborg_slice.lef"
+lef = "build/flow/slice/handoff/arborg_slice.lef"
 gds = "build/flow/slice/final.gds"
-lib = { slow = "build/flow/slice/arborg_slice_SS.lib", typical = "build/flow/slice/arborg_slice_TT.lib", fast = "build/flow/slice/arborg_slice_FF.lib" }
+lib = { slow = "build/flow/slice/handoff/arborg_slice_SS.lib", typical = "build/flow/slice/handoff/arborg_slice_TT.lib", fast = "build/flow/slice/handoff/arborg_slice_FF.lib" }
 
 # Memories, at both levels, with the project's own models
 [[macro]]
@@ -57,3 +57,42 @@ reason = "scan flops and chains are inserted in layout; the RTL ties the top's o
 what = "unread_input"
 names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot"]
 reason = "the block decodes a 4 KB window and serves bursts as single transfers, so the address above bit 11, the burst type and the protection bits are not read"
+
+# The slices have no test-mode logic, so the top passes the test-mode input to them unread
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "no part of the design has a clock gate or asynchronous reset to bypass in test, so the test-mode input that the port list carries is not read"
+
+# Crossings of the host bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.u_fabric.request_toggle", "u_bridge.u_core.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the host bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.u_fabric.request_addr", "u_bridge.u_fabric.request_write", "u_bridge.u_fabric.request_wdata"]
+reason = "held from before the request toggle changes until it is acknowledged; the core side loads them only on a change of the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.u_core.acknowledge_rdata", "u_bridge.u_core.acknowledge_error"]
+reason = "held from before the acknowledge toggle changes until the next request; the fabric side reads them only once the synchronized acknowledge toggle equals its request toggle"
+
+# Each domain's reset reaches the other only through a reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "asserted at once and released after two edges of the receiving clock, in the core domain and in the bridge's fabric half; no mode bypasses them"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_fabric_reset_core_sync.sync_first", "u_fabric_reset_core_sync.reset_out_n"]
+reason = "the host reset enters the core domain through a reset synchronizer; the fabric half uses it as a synchronous reset, timed with the host input budget"
+
+# Feed points, which follow the routed M7 straps
+[[rebuilt]]
+committed = "signoff/top_sources.toml"
+built = "build/power/top_sources.toml"
