@@ -95,11 +95,15 @@ timing: flow
 	@echo "test: clock, threshold, utilization and channel measurements"
 	$(MAKE) measure
 
-# Whole sign-off of every level, the slice first
+# Whole sign-off of every level, the slice first, then the project's own checks of the routed levels
+# (give SIGNOFF_ARGS=--record to renew runs/signoff.csv)
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) -C flow slice-final top-final
-	signoff run signoff/slice.toml
-	signoff run signoff/top.toml
+	$(PYTHON) scripts/power_sources.py build/flow/top/final.def build/power/top_sources.toml
+	signoff run signoff/slice.toml -j 8 $(SIGNOFF_ARGS)
+	signoff run signoff/top.toml -j 8 $(SIGNOFF_ARGS)
+	$(MAKE) floorplan scan reset-sim flat-timing measure
 
 clean:
 	rm -rf build/ci build/flow build/equiv
