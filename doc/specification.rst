@@ -390,6 +390,8 @@ Integration
 * Both resets must stay low for at least 10 ns.
 * Port budgets are referenced to the mean clock arrival at this block's port
   registers. The packet buffer must launch headers and capture results against
-  that arrival, which is published for each corner with the hand-off views,
-  and chip-level timing must check it.
+  that arrival, and chip-level timing must check it. The flow writes the
+  arrival of each clock at the slow and the fast corner of the routed layout
+  to ``build/flow/top/clock_arrival.txt`` (``build/flow/slice/`` for the
+  slice), beside the hand-off views.
 * Drive ``scan_mode`` and ``scan_en`` low in functional use.

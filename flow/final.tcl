@@ -24,6 +24,17 @@ report_checks -path_delay max -group_path_count 10 -format end > $results/final_
 report_checks -path_delay min -group_path_count 10 -format end > $results/final_hold_ends.rpt
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} > $results/final_setup_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Publish the mean clock arrival at the registers, from which the port budgets count
+set arrival [open $results/clock_arrival.txt w]
+puts $arrival "# Mean clock arrival at the registers of $::env(DESIGN_TOP), in ps, at each corner of the routed layout"
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        puts $arrival [format "%-10s %-5s %8.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+}
+close $arrival
+puts "final: written $results/clock_arrival.txt"
 report_design_area
 count_cells final
 check_flavours $slvt_limit
