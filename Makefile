@@ -10,10 +10,10 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/signoff_checks.mk
 
-.PHONY: test model cases bench mutants flow size layout equiv early floorplan scan reset-sim timing signoff clean
+.PHONY: test model cases bench mutants flow routed routed-faults size layout equiv early floorplan scan reset-sim timing signoff clean
 
 # Continuous integration: everything below, in order
-test: model cases bench mutants flow size layout equiv early floorplan scan reset-sim timing
+test: model cases bench mutants flow routed size layout equiv early floorplan scan reset-sim timing
 
 # Reference model and its cases
 model:
@@ -41,6 +41,21 @@ mutants:
 flow:
 	@echo "test: layout flow of both levels"
 	$(MAKE) -C flow slice-final top-final
+
+# Router markers and slack of each routed level, against the open items
+routed: flow
+	@echo "test: router markers and slack of the routed levels"
+	$(PYTHON) scripts/check_routed.py --pending signoff/pending slice=build/flow/slice top=build/flow/top
+
+# The same gate on a copy of the routed top with a hold miss, a marker and neither item open
+routed-faults: flow
+	@rm -rf build/faults/routed && mkdir -p build/faults/routed
+	@sed 's/^final: fast hold  WNS .*/final: fast hold  WNS    -3.10 ps/' build/flow/top/final.log > build/faults/routed/final.log
+	@printf 'violation type: Short\n\tbbox = ( 10.0, 20.0 ) - ( 10.1, 20.1 ) on Layer M3\n' > build/faults/routed/route_drc_final.rpt
+	@grep -v '^top-final:slack\|^top-final:routing' signoff/pending > build/faults/routed/pending || true
+	@status=0; $(PYTHON) scripts/check_routed.py --pending build/faults/routed/pending top=build/faults/routed || status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "routed-faults: FAIL, hold miss and marker not caught"; exit 1; fi; \
+	    echo "routed-faults: hold miss and marker caught"
 
 # Last netlist of each level against the RTL
 equiv: flow

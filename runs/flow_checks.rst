@@ -35,3 +35,17 @@ ignores). That change was not run again on the broken constraints above.
 
 The committed constraints and both placed levels pass all three checks, and both routed
 levels pass the stream-out's check.
+
+Routed-layout gate
+------------------
+
+``make routed`` (in ``make test``) reads each level's final-stage slack at SS and FF
+and the router's check of the filled layout, and fails on a negative slack or a marker
+unless ``signoff/pending`` lists that level's ``slack`` or ``routing`` item. A missing
+log line or report, or a report that is not empty but names no violation, also fails.
+``make routed-faults`` runs it on a copy of the routed top's log with the fast hold
+slack set to -3.10 ps, a router report with one short, and a copy of the open items
+without the top's two rows. It stopped with exit 1 and::
+
+    check_routed: FAIL, top: fast hold WNS -3.10 ps, and top-final:slack is not pending
+    check_routed: FAIL, top: 1 router markers, and top-final:routing is not pending
