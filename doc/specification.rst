@@ -337,6 +337,13 @@ the top. The top's drop analysis must carry each slice's whole power
 M7 straps; the sign-off command takes a hardened block's power from its own
 run.
 
+In the slice, the M5 straps are 2.7 um apart, half the M6 pitch, because a row
+that ends at a macro halo is fed from one side only and its last cells were
+5.4 um from a strap. Over the 64x28 memories they are 1.35 um apart, because
+only one or two M6 straps of each net cross a 6 um memory, and the vias at those
+crossings carry all of its current. With the wider pitch the slice dropped
+1.65% on VSS, and with both changes 0.79% on VDD and 1.04% on VSS.
+
 Size
 ----
 

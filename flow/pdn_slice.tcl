@@ -20,6 +20,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# Join the short memories with twice the straps, since only one or two M6 straps of each net cross them
+define_pdn_grid -name short_memories -voltage_domains CORE -macro -cells fakeram7_64x28 -orient {R0 R180 MX MY} \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid short_memories -layer M5 {*}$short_macro_strap_m5
+add_pdn_connect -grid short_memories -layers {M4 M5}
+add_pdn_connect -grid short_memories -layers {M5 M6}
+
 # Join the memories' M4 rails with M5 straps over them
 define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default

@@ -15,9 +15,11 @@ set edge_pin_span 60.0
 
 # Power grid
 set followpin_layers {M1 M2}
-set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+# M5 straps every 2.7 um, since rows that end at a macro halo are fed from one side only
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
+set short_macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3}
 
 # Scan
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
