@@ -3,6 +3,9 @@ include = ["signoff/top.limits.toml", "signoff/top_sources.toml"]
 name = "top-$stage"
 design = "design.json"
 
+# The top is large for the deck and extraction steps, so every tool gets three times its time-out
+patience = 3
+
 # The stage whose layout is judged; CI gives "place" for the macros and grid of the placed level
 [vars]
 stage = "final"
