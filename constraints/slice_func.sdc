@@ -35,7 +35,9 @@ set outside [at_mean_arrival clk_core]
 
 # Header from the top's port buffer
 set_input_delay {*}$outside -max [expr {0.52 * $period}] [get_ports {hdr_valid hdr_data[*] hdr_meta[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {hdr_valid hdr_data[*] hdr_meta[*]}]
+# The top launches headers at its own registers' mean arrival, which can come about 20 ps before the slice's
+# (the trunk's variation and the balancing step), so the header inputs hold against data that changes that early
+set_input_delay {*}$outside -min -20 [get_ports {hdr_valid hdr_data[*] hdr_meta[*]}]
 
 # Result to the strip registers at edge 13
 set_output_delay {*}$outside -max [expr {0.60 * $period}] [get_ports {res_valid res_hit res_rule[*] res_match[*] res_meta[*]}]

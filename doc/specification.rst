@@ -224,7 +224,13 @@ takes the result pins must therefore be timed against the same arrival, which
 the hand-off publishes for each corner (see Integration). The slice's own port
 budgets are derived from the top's: the header path in the top holds one port
 buffer and about 10 um of wire, and the result path one wire to the strip
-register.
+register. For hold, the slice takes its header inputs as changing 20 ps before
+its own mean clock arrival. The top launches headers at the mean arrival of its
+own registers, and the slices' registers can be clocked up to about 20 ps later
+than those, by the trunk's on-chip variation and the 12 ps step of the
+balancing buffers. The hold delay for the 4,352 header bits is then placed
+inside each slice, where there is room, and not in the top's narrow port
+column.
 
 Physical plan
 -------------

@@ -5,7 +5,6 @@ set ::clock_tree_built 1
 load_stage cts
 set block [ord::get_db_block]
 if {![info exists repair_setup_margin]} { set repair_setup_margin $setup_margin }
-if {![info exists global_route_hold_margin]} { set global_route_hold_margin $hold_margin }
 set_routing_layers -signal $routing_layers
 
 # Route globally, which stops on any overflow
@@ -16,7 +15,7 @@ estimate_parasitics -global_routing
 report_corners "route: global"
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $global_route_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -50,7 +50,4 @@ set cts_max_skew 30
 set hold_margin 10.0
 
 # Routing
-# Repair hold at global route with 10 ps more, since the slices' header pins lose about 8 ps of hold
-# from the global routes to the extracted detailed routes
-set global_route_hold_margin 20.0
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
