@@ -188,6 +188,36 @@ the router's marker count on the filled layout. The top's trial routes are in
      - 0
      - 23,804
      - ``slice_route.rst``
+   * - s16
+     - slice
+     - final
+     - 21.1
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - not kept
+     - ``slice_drop.rst``
+   * - s17
+     - slice
+     - final
+     - 5.0
+     - 0
+     - 7.9
+     - 0
+     - 0
+     - 23,745
+     - ``slice_drop.rst``
+   * - s18
+     - slice
+     - final
+     - 15.0
+     - 0
+     - 6.8
+     - 0
+     - 0
+     - 23,890
+     - ``header_hold.rst``
    * - t1
      - top
      - placement
@@ -318,11 +348,54 @@ the router's marker count on the filled layout. The top's trial routes are in
      - 0
      - 177,940
      - ``top_route.rst``
+   * - t14
+     - top
+     - final
+     - 23.2
+     - 0
+     - 6.3
+     - 0
+     - 0
+     - 178,073
+     - ``header_hold.rst``
+   * - t15
+     - top
+     - route
+     - -
+     - -
+     - -
+     - 458
+     - -
+     - -
+     - ``header_hold.rst``
+   * - t16
+     - top
+     - route
+     - -
+     - -
+     - -
+     - 499
+     - -
+     - -
+     - ``header_hold.rst``
+   * - t17
+     - top
+     - final
+     - 16.0
+     - 0
+     - 5.7
+     - 0
+     - 0
+     - 177,931
+     - ``header_hold.rst``
 
-Runs s15 and t13 are the flow as committed. Runs s14 and t11 were built together from
+Runs s18 and t17 are the flow as committed. Runs s16 and s17 changed the slice's
+power grid, and t14 to t16 the top's hold repair and clock balancing, as their records
+say; t15 and t16 stopped at global route with the overflow given. Earlier, runs s15 and
+t13 were the flow as committed. Runs s14 and t11 were built together from
 a clean build, which gave the build times in ``flow/README.rst``. The top's area
 includes its four slices. ``flow_checks.rst`` records the flow's own
 constraint checks failing on bad inputs, and ``early_signoff.rst`` the sign-off command's
 early verdicts. The pictures ``slice_place.png`` and ``top_place.png`` show the placed
 layouts of s11 and t9, and ``slice_route.png`` and ``top_route.png`` the routed layouts of
-s15 and t13.
+s18 and t17.
