@@ -54,7 +54,41 @@ adders) have no wire and are only counted.
 Results
 -------
 
-The run below is of top run t12 on slice run s15, from the layouts in
+The latest run is of top run t17 on slice run s18 (``final.v`` of the top ``355ab363a4ec``,
+of the slice ``8f78ab7d5df9``), from the flow of commit bfdf911. It passed in 98 s with these
+worst slacks, every mode at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - func
+     - 11.69
+     - 28.31
+     - 95.35
+     - 10.82
+   * - shift
+     - 3690.08
+     - 28.31
+     - 4856.44
+     - 10.82
+   * - capture
+     - 3690.08
+     - 28.31
+     - 4856.44
+     - 10.82
+
+The worst setup path now crosses the slice boundary: ``hdr1_data[902]`` into
+``u_slice1/u_extractor.in_data_q[902]``, +11.7 ps at SS, since the hold delay that
+the slice now puts on its header inputs (``header_hold.rst``) lies on that path too.
+The worst hold path across a boundary is ``hdr1_data[235]`` into slice 1, +26.0 ps at
+FF, where the top's own timing through the slice's view reads +5.7 ps.
+
+The run below is the earlier one, of top run t12 on slice run s15, from the layouts in
 ``build/flow`` (``final.v`` of the top ``f8d98c25faf9``, of the slice ``05db4cda8d43``).
 It took 178 s.
 

@@ -46,7 +46,36 @@ line (``--max-insertion``, ``--max-skew``, ``--max-slvt``, ``--max-channel``).
 Results
 -------
 
-The run is of top run t12 on slice run s15 (``final.def`` of the top ``5b9cbe36a131``,
+The latest run is of top run t17 on slice run s18 (``final.def`` of the top ``fdf74bb1827b``, of
+the slice ``605db9bd27ed``), from the flow of commit bfdf911. It took 41 s and passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - Insertion at SS, TT, FF
+     - 650 ps at SS
+     - 433.4, 342.7, 297.2 ps
+   * - Skew at SS, TT, FF
+     - 120 ps at SS
+     - 51.0, 46.5, 49.2 ps
+   * - SLVT share, slice, top, all
+     - 28%
+     - 20.1%, 12.7%, 18.1%
+   * - Utilization, slice and top
+     -
+     - 60.7%, 72.4%
+   * - Channels
+     - 12 um
+     - 9.96 to 10.24 um
+
+The slices' flops lie from 398.2 to 433.4 ps at SS and the top's from 382.4 to
+417.4 ps. The SLVT share of the slice rose from 16.4% (run s15) with the hold buffers
+on its header inputs.
+
+The earlier run below is of top run t12 on slice run s15 (``final.def`` of the top ``5b9cbe36a131``,
 of the slice ``a4a140188667``). It took 73 s and passed.
 
 .. list-table::
