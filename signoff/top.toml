@@ -61,11 +61,11 @@ what = "unread_input"
 names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot"]
 reason = "the block decodes a 4 KB window and serves bursts as single transfers, so the address above bit 11, the burst type and the protection bits are not read"
 
-# The slices have no test-mode logic, so the top passes the test-mode input to them unread
+# A transfer is NONSEQ or SEQ, which the upper transfer-type bit alone tells
 [[allow]]
 what = "unread_input"
-names = ["scan_mode"]
-reason = "no part of the design has a clock gate or asynchronous reset to bypass in test, so the test-mode input that the port list carries is not read"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ have htrans[1] set and IDLE and BUSY have it clear, and the slave answers IDLE and BUSY alike with a zero-wait OKAY, so htrans[0] is not read"
 
 # Crossings of the host bridge
 [[crossing]]
