@@ -1,6 +1,64 @@
 Whole sign-off of the slice
 ===========================
 
+Run of commit bfdf911: SIGNOFF PASS
+-----------------------------------
+
+The slice of run s18 (the flow of commit bfdf911, with the closer M5 straps of
+``slice_drop.rst`` and the header hold budget of ``header_hold.rst``) was given to the
+whole sign-off, every mode and corner, with eight jobs, and recorded::
+
+    signoff run signoff/slice.toml -j 8 --record
+
+It took 23 minutes and ended ``SIGNOFF PASS slice-final: 27 passed``; frozen, antenna,
+rebuilt, levels, goals, faults and record had nothing to judge (the record check
+wrote its 14 figures to ``runs/signoff.csv`` and compared none). The main figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func at SS
+     - +21.6 ps
+   * - Hold slack, func at FF (worst of all modes and corners)
+     - +5.8 ps
+   * - Static drop
+     - 1.04% (7.3 mV), limit 1.5%
+   * - Power at the workload
+     - 195.1 mW, of which the memories 172.8 mW
+   * - Clock latency and skew at SS
+     - 285 ps, 24.6 ps
+   * - Port skew
+     - 12.6 ps
+   * - DRC
+     - 0 violations, 60,292 markers in the rules that stock blocks break
+   * - Router violations, LVS
+     - 0, pass (metal and vias traced to the cells' pins; the memories are black boxes)
+   * - Coverage, lines and branches
+     - 99.3%, 99.2%
+   * - Mutants caught
+     - 100%
+   * - Cells at synthesis, placed
+     - 29,086, 40,430
+
+The lines of the run::
+
+    PASS  lock, design, size, structure, equiv, bench, crossings, grid, placement,
+          coverage, lvs, parasitics, electrical, slack (54 of 54), corners, routing,
+          macros, rtl, power, ir, gatesim, drc, mutants, exceptions, clocks,
+          constrained, sdc
+    N/A   frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS slice-final: 27 passed
+
+The notes that the command printed are the same as in the run of commit b0c8cd1
+below: the ``rtl`` check rests 113 of 29,145 compare points on random cycles, paths
+and power of the memories are estimates from their typical views, and the kit has no
+LVS deck.
+
+Run of commit b0c8cd1
+---------------------
+
 The slice was built from a clean clone of commit b0c8cd1 to its GDS by
 ``make -C flow slice-final top-final`` (slice run as s15) and given to the
 whole sign-off run, every mode and corner, with eight jobs::
