@@ -408,3 +408,12 @@ Integration
   to ``build/flow/top/clock_arrival.txt`` (``build/flow/slice/`` for the
   slice), beside the hand-off views.
 * Drive ``scan_mode`` and ``scan_en`` low in functional use.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8c5502a, the last commit that changes ``rtl/``. The
+whole sign-off runs of both levels were made on that RTL. After the freeze, an
+RTL change needs a reason from a sign-off report, a review finding or a failing
+test, and the commit that makes it names that reason. Constraints, the flow and
+the tests can still change.
