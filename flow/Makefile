@@ -156,7 +156,7 @@ $$($(1)_OUT)/final.def: $$($(1)_OUT)/final.inputs
 $$($(1)_OUT)/final.gds: $$($(1)_OUT)/final.def $(ROOT)/flow/stream.py $(addprefix $(ROOT)/,$($(1)_BLOCK_GDS))
 	@echo "$(1): stream"
 	@cd $(ROOT) && STREAM_TOP=$($(1)_TOP) STREAM_TECH=$(STREAM_TECH) STREAM_DEF=$$($(1)_DIR)/final.def STREAM_GDS=$$($(1)_DIR)/final.gds \
-	    STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $($(1)_BLOCK_LEFS)" STREAM_CELL_GDS="$(CELL_GDS) $($(1)_BLOCK_GDS)" \
+	    STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $($(1)_BLOCK_LEFS)" STREAM_CELL_GDS="$(CELL_GDS)" STREAM_BLOCK_GDS="$($(1)_BLOCK_GDS)" \
 	    STREAM_ALLOW_EMPTY='fake.*' python3 flow/stream.py 2>&1 | tee $$($(1)_DIR)/stream.log
 
 $$($(1)_OUT)/final.png: $$($(1)_OUT)/final.def $(ROOT)/flow/picture.tcl

@@ -24,11 +24,36 @@ layout.read(def_file, options)
 print(f"stream: read {def_file}, {layout.cells()} cells")
 
 # Fill the empty cells from the cell layouts
+kit_cells = set()
 for gds in cell_gds:
     gds_options = db.LoadLayoutOptions()
     gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     layout.read(gds, gds_options)
+    library = db.Layout()
+    library.read(gds)
+    kit_cells |= {cell.name for cell in library.each_cell()}
     print(f"stream: merged {gds}")
+
+# Merge the hardened blocks. Their via cells can carry the same names as this level's
+# with other shapes, and a merge would keep this level's, so every cell of a block
+# that is not a kit cell or an empty macro gets the block's name in front.
+for gds in os.environ.get("STREAM_BLOCK_GDS", "").split():
+    block = db.Layout()
+    block.read(gds)
+    block_top = block.top_cell()
+    renamed = 0
+    for cell in block.each_cell():
+        if cell.cell_index() == block_top.cell_index() or cell.name in kit_cells or allow_empty.match(cell.name):
+            continue
+        cell.name = f"{block_top.name}_{cell.name}"
+        renamed += 1
+    copy = f"{gds_out}.{block_top.name}.gds"
+    block.write(copy)
+    gds_options = db.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    layout.read(copy, gds_options)
+    os.remove(copy)
+    print(f"stream: merged {gds}, {renamed} of its own cells renamed")
 
 # Fail on any cell still empty, but for those allowed to have no layout
 design = os.environ["STREAM_TOP"]

@@ -17,7 +17,7 @@ routed top did not win the loss back.
      - Change
      - Result
    * - t14
-     - hold repaired at global route with 20 ps instead of 10, on slice s15
+     - hold repaired at global route with 20 ps instead of 10, on slice s16
      - setup +23.2 ps, hold at FF +6.3 ps; 3,742 hold buffers at the clock tree
    * - t15
      - the same, on slice s17 (new power grid)
