@@ -124,3 +124,12 @@ Not checked
 Capture cycles and the shift at speed were not simulated, because the cells run
 without timing. No routed DEF exists yet, so only placed layouts were run. The
 slices' chains are not shifted at the top.
+
+Clock inverters on the shift enable
+-----------------------------------
+
+On the placed slice of run s18, the trace stopped with ``160 scan flops without scan_en
+on SE``: the placement's timing repair had put a CKINVDCx16 inverter and an INVx3 on a
+branch of the shift enable's tree, and the trace knew only INVx cells as inverters, so
+it took the CKINVDCx16 for the source. The trace now takes CKINVDCx cells as inverters
+too, and counts their inversions as before. Both levels then pass.

@@ -4,7 +4,7 @@ import gzip
 import re
 
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp\d+)_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDFH\w+_ASAP7_75t_\w+$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*(?:\+\s*SYNTHESIZED\s*)?\)")
 
