@@ -1,8 +1,15 @@
 Whole sign-off of the slice
 ===========================
 
-Run of commit bfdf911: SIGNOFF PASS
------------------------------------
+Runs of commits bfdf911 and 62149f5: SIGNOFF PASS
+-------------------------------------------------
+
+The slice was run whole twice on the same layout. The stream-out of commit 62149f5
+(which renames a block's own cells in the top's GDS) writes the slice's GDS again; its
+content is unchanged, but the bytes of a stream-out differ from run to run, and the
+top's ``levels`` check asks for a slice run on the same GDS file. The second run, of
+commit 62149f5, took 30 minutes beside other jobs and gave the same verdict and the
+same figures as the first, which is described here.
 
 The slice of run s18 (the flow of commit bfdf911, with the closer M5 straps of
 ``slice_drop.rst`` and the header hold budget of ``header_hold.rst``) was given to the
