@@ -394,7 +394,8 @@ power grid, and t14 to t16 the top's hold repair and clock balancing, as their r
 say; t15 and t16 stopped at global route with the overflow given. Earlier, runs s15 and
 t13 were the flow as committed. Runs s14 and t11 were built together from
 a clean build, which gave the build times in ``flow/README.rst``. The top's area
-includes its four slices. ``flow_checks.rst`` records the flow's own
+includes its four slices. ``slice_signoff.rst`` and ``top_signoff.rst`` record the whole sign-off runs of
+both levels. ``flow_checks.rst`` records the flow's own
 constraint checks failing on bad inputs, and ``early_signoff.rst`` the sign-off command's
 early verdicts. The pictures ``slice_place.png`` and ``top_place.png`` show the placed
 layouts of s11 and t9, and ``slice_route.png`` and ``top_route.png`` the routed layouts of

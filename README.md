@@ -10,7 +10,7 @@ in 28 regfiles, and gives a host access through AHB-Lite.
 
 <img src="runs/slice_route.png" width="260" alt="Routed slice: extractor to the west with its column of address and tag tables, two columns of vector tables around the central channel, resolver at the east edge">
 
-The routed slice (run s15): headers enter on the west edge, the extractor
+The routed slice (run s18): headers enter on the west edge, the extractor
 fills the west part with the column of twenty address and tag tables at its
 east side, the ten vector tables stand in two columns around the central
 channel, and results leave on the east edge. The routed top is in
@@ -18,37 +18,44 @@ channel, and results leave on the east edge. The routed top is in
 
 ## Targets and results
 
-Layout figures are from the routed runs s15 (slice) and t13 (top) in
-[runs/](runs/README.rst), made by the flow of commit 4220034 on the RTL of
-commit 8c5502a, with extracted parasitics; the flat timing and the clock
-measurements are on the same two layouts ([runs/flat_timing.rst](runs/flat_timing.rst),
-[runs/measure.rst](runs/measure.rst)). The bench, coverage and mutant figures
-are the sign-off command's, on the RTL of commit 8c5502a
-([runs/verification.rst](runs/verification.rst)). The slice's whole sign-off
-ran on a clean build of commit b0c8cd1
-([runs/slice_signoff.rst](runs/slice_signoff.rst)). Nothing is signed off yet.
+The figures are from the routed runs s18 (slice) and t17 (top) in
+[runs/](runs/README.rst), which the flow of commit 62149f5 builds from a clean
+checkout on the RTL of commit 8c5502a. The sign-off figures are from the whole
+runs of that build ([runs/slice_signoff.rst](runs/slice_signoff.rst),
+[runs/top_signoff.rst](runs/top_signoff.rst)), and the flat timing and the
+clock measurements from the project's own scripts on the same layouts
+([runs/flat_timing.rst](runs/flat_timing.rst), [runs/measure.rst](runs/measure.rst)).
+The slice is signed off (SIGNOFF PASS). The top is not: its whole run
+had passed or opened 21 checks when it was stopped, and two items are open
+(see Status).
 
-| Target | Limit | Slice (s15) | Top (t13) | Source |
+| Target | Limit | Slice (s18) | Top (t17) | Source |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS | 740.7 ps | WNS +21.1 ps, TNS 0 | WNS +32.2 ps, TNS 0 | routed, extracted |
-| Hold at SS and FF | 0 ps | +29.1 ps, +10.4 ps | +21.6 ps, -0.8 ps on the slice's view | routed, extracted |
-| Flat timing, every mode, SS and FF | 0 ps | | setup +21.1 ps, hold +7.4 ps | flat timing of t13 with four s15 slices |
-| Sign-off slack and electrical | pass | pass (setup +23.5 ps, hold +10.2 ps) | not run | slice's whole sign-off |
-| Router overflow and DRC markers | 0 | 0, 0 | 0, 0 | s15, t13 |
-| Clock insertion, top pin to any flop, SS | at most 650 ps | | 446 ps | measure |
-| Clock skew, SS | at most 120 ps | | 40.5 ps | measure |
-| SLVT share | at most 28% | 16.4% | 12.0% (15.2% in all) | measure |
-| Port budgets (headers 45%, results 40%, AHB 40%) | sign-off `sdc` | pass (early) | pass (early) | early sign-off |
-| Static IR drop | 1.5% a level | VSS 1.65%, VDD within | not run | slice's whole sign-off |
+| Core clock, setup at SS | 740.7 ps | +21.6 ps | +20.6 ps | sign-off `slack` |
+| Hold, worst of SS, TT and FF | 0 ps | +5.8 ps (FF) | +4.7 ps (FF) | sign-off `slack` |
+| Flat timing, every mode, SS and FF | 0 ps | | setup +11.7 ps, hold +10.8 ps | flat timing of t17 with four s18 slices |
+| Router overflow and DRC markers | 0 | 0, 0 | 0, 0 | flow |
+| DRC (rules that stock blocks keep) | 0 | 0 | 0 | sign-off `drc` |
+| Clock insertion, top pin to any flop, SS | at most 650 ps | | 433 ps | measure |
+| Clock skew, SS | at most 120 ps | | 51 ps | measure |
+| SLVT share | at most 28% | 20.1% | 12.7% (18.1% in all) | measure |
+| Port budgets (headers 45%, results 40%, AHB 40%) | sign-off `sdc` | pass | not judged yet (early run: pass) | sign-off `sdc` |
+| Slew, capacitance and fanout | Liberty and SDC | pass | open: 455 ps of slew at the slices' `cfg_rdata` pins | sign-off `electrical` |
+| Static IR drop | 1.5% a level | 1.04% | open: 3.06% on VDD (partial run) | sign-off `ir` |
+| Power at the workload | | 195.1 mW | pass, slices at 195.1 mW each | sign-off `power` |
 | Latency, header pins to result pins | at most 16, identical | | 14 in every run | bench, `FIGURE latency_cycles` |
 | Throughput | 1 header a cycle a port | | 1.000 | bench run `workload` |
-| Cells at first synthesis | 120,000 and 60,000 | 29,116 | 35,988 | sign-off `size` |
-| Starting utilization | 56% (slice) | 56.0% | 71% | s15, t13 |
+| Cells at first synthesis | 120,000 and 60,000 | 29,086 | 35,988 | sign-off `size` |
+| Starting utilization | 56% (slice) | 56.0% | 71% | floorplan |
 | Channels between slices | at most 12 um | | 9.96 to 10.24 um | measure |
-| Coverage, lines and branches | 90% | 99.3%, 99.2% | 99.7%, 99.6% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.3%, 99.2% | pass (99.7%, 99.6% at commit 8c5502a) | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 100% | pass, one survivor | sign-off `mutants` |
 
 ## Status
+
+RTL freeze is declared at commit 8c5502a (see the specification, RTL freeze).
+After it, an RTL change needs a reason from a sign-off report, a review
+finding or a failing test, named in its commit.
 
 Closed:
 
@@ -58,35 +65,44 @@ Closed:
   lines and branches at both levels, and the mutation check passes at both.
 - Both levels are built from a clean checkout by make through placement, clock
   trees, routing with no overflow and no router markers, extraction and GDS,
-  with the slice's hand-off views written from the routed slice. Setup and hold
-  are met at SS and FF on each level and flat across both, and the clock,
-  SLVT and channel targets are met.
-- Each level's routed netlist is proved equal to the RTL, every scan chain of
-  both levels shifts in simulation, and no control output is unknown after
-  reset in a four-state simulation of either level
+  with the slice's hand-off views written from the routed slice in one session
+  for each corner. Each level's routed netlist is proved equal to the RTL.
+- The slice's whole sign-off passes every check in every mode and corner
+  (SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv)).
+- Flat timing across both levels passes in every mode at SS and FF, and the
+  clock, SLVT and channel targets are met. Every scan chain of both levels
+  shifts in simulation, and no control output is unknown after reset in a
+  four-state simulation of either level
   ([runs/scan_shift.rst](runs/scan_shift.rst), [runs/four_state.rst](runs/four_state.rst)).
-- `NUM_CONDITIONS` is 10, the value nearest the planned size; the
-  specification records the counts and the corrected size.
+- The mean clock arrival at the registers, from which the port budgets count,
+  is written for each corner with the routed layout (specification,
+  Integration).
 
 Open (each sign-off item is a row of [signoff/pending](signoff/pending)):
 
-- The slice's whole sign-off passes every check but two: its static drop on
-  VSS is 1.65% against 1.5%, at the address-table column in the middle of the
-  slice, and no run has been recorded with `--record`. The top's whole
-  sign-off has not finished a run yet. RTL freeze is not declared.
-- The top's own timing, read through the slice's hand-off view, shows hold
-  0.8 ps short at FF on slice 2's header pins, where flat timing has 19.6 ps;
-  the top's sign-off configuration still names the slice's placed views.
-- The top's crossing entries and its power feed points for the drop analysis
-  are not written yet.
-- The clock arrival at the port registers for each corner, which the packet
-  buffer must match, is not yet published with the hand-off views.
+- The top's whole sign-off of the layout of commit 62149f5 passed lock,
+  design, bench, coverage, size, structure, equiv, rtl, placement, gatesim,
+  mutants, power, crossings, parasitics, slack, corners and drc. Its audit
+  of the shift mode's constraints had run for over an hour when the run was
+  stopped, so sdc, constrained, exceptions and the checks queued behind them
+  have no verdict from it ([runs/top_signoff.rst](runs/top_signoff.rst)).
+- The top's static drop: 3.06% on VDD at the statistics regfiles in a partial
+  run (limit 1.5%). A trial with M7 straps twice as dense and closer M5
+  straps over the regfiles gave 1.90%, before the slices' own current, so the
+  top's grid needs rework.
+- Slew at the slices' `cfg_rdata` pins reads up to 455 ps against 320 ps at
+  the top, through the slice's hand-off view: the slice's output buffers for
+  those pins lie up to 165 um from their pins. The slice must keep its port
+  buffers at its pins.
 - The AHB bridge and host registers are placed near the middle of the strip,
   not at its north end as planned, because their snapshot and configuration
   paths to the four ports are single cycles.
 - One mutant of the top (a clear bit captured in every cycle) survives. By
   reading of the RTL it changes no output, but the sign-off command's proof did
   not finish, and no test can catch it.
+- The merged GDS is the same in content from run to run, but not in its bytes,
+  so a rebuild needs a new whole run of the slice before the top's `levels`
+  check accepts it.
 
 ## Building and testing
 
@@ -97,13 +113,16 @@ The test command, which CI runs:
 It runs the reference model's tests, checks that the committed test cases
 match their generator, runs the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels, builds both levels through routing
-and the GDS, runs the size, macro and grid checks and the early sign-off,
-proves each routed netlist equal to the RTL, checks the floorplan and scan
-targets, simulates a shift through every scan chain and a four-state reset,
-and times the routed slice, both levels flat, and the clock tree. `make
-signoff` builds both levels and runs the whole sign-off, the slice first.
-From a clean clone of commit 4b765b4, `make test` passed in 64 minutes on a
-15-core machine that was running other jobs.
+and the GDS, fails on a router marker or a negative slack that
+`signoff/pending` does not list, runs the size, macro and grid checks and the
+early sign-off, proves each routed netlist equal to the RTL, checks the
+floorplan and scan targets, simulates a shift through every scan chain and a
+four-state reset, and times the routed slice, both levels flat, and the clock
+tree. `make signoff` builds both levels, runs the whole sign-off of the slice
+and then of the top, and then the project's own scripts
+(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). From a clean clone of
+commit ea3258a, `make test` passed in 40 minutes on a 15-core machine that
+was running other jobs.
 
 You need the installed sign-off command `signoff`, OpenROAD, Verilator and
 the tools listed in [tools/README.rst](tools/README.rst), which also says
