@@ -26,8 +26,8 @@ runs of that build ([runs/slice_signoff.rst](runs/slice_signoff.rst),
 clock measurements from the project's own scripts on the same layouts
 ([runs/flat_timing.rst](runs/flat_timing.rst), [runs/measure.rst](runs/measure.rst)).
 The slice is signed off (SIGNOFF PASS). The top is not: its whole run
-had passed or opened 21 checks when it was stopped, and two items are open
-(see Status).
+had passed 18 checks and left one open (electrical) when it was stopped, and
+its drop is open from a partial run (see Status).
 
 | Target | Limit | Slice (s18) | Top (t17) | Source |
 | --- | --- | --- | --- | --- |
@@ -80,7 +80,7 @@ Closed:
 
 Open (each sign-off item is a row of [signoff/pending](signoff/pending)):
 
-- The top's whole sign-off of the layout of commit 62149f5 passed lock,
+- The top's whole sign-off of the layout of commit 62149f5 passed lock, rebuilt,
   design, bench, coverage, size, structure, equiv, rtl, placement, gatesim,
   mutants, power, crossings, parasitics, slack, corners and drc. Its audit
   of the shift mode's constraints had run for over an hour when the run was
