@@ -85,7 +85,9 @@ Open (each sign-off item is a row of [signoff/pending](signoff/pending)):
   mutants, power, crossings, parasitics, slack, corners and drc. Its audit
   of the shift mode's constraints had run for over an hour when the run was
   stopped, so sdc, constrained, exceptions and the checks queued behind them
-  have no verdict from it ([runs/top_signoff.rst](runs/top_signoff.rst)).
+  have no verdict from it. A partial run beside it passed grid, lvs and macros;
+  routing, ir, clocks, levels and goals have no verdict
+  ([runs/top_signoff.rst](runs/top_signoff.rst)).
 - The top's static drop: 3.06% on VDD at the statistics regfiles in a partial
   run (limit 1.5%). A trial with M7 straps twice as dense and closer M5
   straps over the regfiles gave 1.90%, before the slices' own current, so the
