@@ -72,6 +72,6 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 options = db.SaveLayoutOptions()
-options.write_timestamps = False
+options.gds2_write_timestamps = False
 layout.write(gds_out, options)
 print(f"stream: written {gds_out}, top cell {top.name}")
