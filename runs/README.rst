@@ -388,8 +388,72 @@ the router's marker count on the filled layout. The top's trial routes are in
      - 0
      - 177,931
      - ``header_hold.rst``
+   * - s19
+     - slice
+     - final
+     - 7.1
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - 23,965
+     - ``port_buffers_and_grid.rst``
+   * - s20
+     - slice
+     - final
+     - 3.6
+     - 0
+     - 8.4
+     - 0
+     - 0
+     - 24,022
+     - ``port_buffers_and_grid.rst``
+   * - t18
+     - top
+     - final
+     - -17.5
+     - -44.1
+     - 10.6
+     - 0
+     - 0
+     - 177,824
+     - ``port_buffers_and_grid.rst``
+   * - t19
+     - top
+     - final
+     - 18.6
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 177,984
+     - ``port_buffers_and_grid.rst``
+   * - t20
+     - top
+     - final
+     - 21.2
+     - 0
+     - 12.3
+     - 0
+     - 0
+     - 177,794
+     - ``port_buffers_and_grid.rst``
+   * - t21
+     - top
+     - final
+     - -24.4
+     - -31.5
+     - 9.6
+     - 0
+     - 0
+     - 177,738
+     - ``port_buffers_and_grid.rst``
 
-Runs s18 and t17 are the flow as committed. Runs s16 and s17 changed the slice's
+Runs s18 and t19 are the flow as committed: t19 is the top's new grid on the slice of
+s18. Runs s19 and s20 moved the slice's output port buffers onto their pins and kept
+them through repair, and t18, t20 and t21 put the top on those slices, as
+``port_buffers_and_grid.rst`` says. Runs s18 and t17 were the flow of commit 62149f5,
+whose layout had the whole sign-off runs. Runs s16 and s17 changed the slice's
 power grid, and t14 to t16 the top's hold repair and clock balancing, as their records
 say; t15 and t16 stopped at global route with the overflow given. Earlier, runs s15 and
 t13 were the flow as committed. Runs s14 and t11 were built together from
