@@ -1,6 +1,20 @@
 Whole sign-off of the slice
 ===========================
 
+Run of commit b8ade7a: SIGNOFF PASS
+-----------------------------------
+
+The flow of commit b8ade7a writes the GDS without dates, and the slice's layout is that
+of s18. Its GDS was streamed again with that flow and the slice run whole with four
+jobs beside other work, in 39 minutes::
+
+    signoff run signoff/slice.toml -j 4 --record
+
+It ended ``SIGNOFF PASS slice-final: 27 passed``, and its 14 figures are those of the
+runs below to the last digit, so ``runs/signoff.csv`` did not change. From this run on,
+a rebuild of the same slice layout gives the same GDS file as the one that this run
+judged.
+
 Runs of commits bfdf911 and 62149f5: SIGNOFF PASS
 -------------------------------------------------
 
@@ -62,6 +76,25 @@ The notes that the command printed are the same as in the run of commit b0c8cd1
 below: the ``rtl`` check rests 113 of 29,145 compare points on random cycles, paths
 and power of the memories are estimates from their typical views, and the kit has no
 LVS deck.
+
+Runs of the trial slices s19 and s20
+-------------------------------------
+
+Two slices apart from the committed flow, with the output port buffers on their pins,
+were run whole with six jobs beside other work (record "Slice port buffers and the
+top's grid"). Run s19 ended ``SIGNOFF FAIL`` on one item, a port whose buffer timing
+repair had removed::
+
+    FAIL  electrical   18 of 19 items passed, 1178 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: cfg_wdata[3]
+
+Run s20, which also keeps every port buffer through repair, passed::
+
+    SIGNOFF PASS slice-final: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: ... cell_area_um2=6531.8 power_mw=195.09 setup_slack_ns=0.004084 hold_slack_ns=0.008453
+
+Both wrote their figures to the record file of their own build; ``runs/signoff.csv``
+keeps those of s18, the slice of the committed flow.
 
 Run of commit b0c8cd1
 ---------------------

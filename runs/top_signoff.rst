@@ -7,10 +7,12 @@ record::
 
     signoff run signoff/top.toml -j 8 --record
 
-Before it, a partial run (every layout and timing check but drc, on the same layout)
-found the lower transfer-type bit unread and the slew at the slices' configuration
-read pins; the first was allowed with its reason, and the open list was cut to the two
-items that failed.
+The command was started three times on that layout. The first whole run was stopped
+in its audit of the shift mode's constraints, and the second at the start of its
+timing sessions, to free the machine for runs s19 to t21. The third is described
+here. It had run for about four hours when it was stopped, with its audit of the func
+mode's constraints and the checks behind it still to come, so there is still no verdict
+of the whole run and no row of the top in ``runs/signoff.csv``.
 
 Checks with a verdict
 ---------------------
@@ -21,7 +23,7 @@ Checks with a verdict
    * - Check
      - Result
    * - lock, rebuilt, design, size, structure, equiv, rtl, placement, gatesim,
-       crossings, parasitics, corners, drc
+       crossings, grid, lvs, macros, parasitics, corners
      - pass
    * - bench, coverage, mutants
      - pass; 14 cycles and 1.000 headers a cycle in every run; survivor 94 as before
@@ -37,38 +39,49 @@ Checks with a verdict
      - open, 10 of 19 items: slew at the slices' ``cfg_rdata`` pins up to 455.5 ps at SS,
        430.5 at TT and 418.7 at FF against 320 ps, 41 pins and the top's buffers beside
        them, in every mode
+   * - ir
+     - open, 0 of 2 items: VDD 6.22% (43.6 mV) and VSS 5.66% (39.6 mV) at the slices,
+       against 1.5%
+The lines of the open checks::
+
+    OPEN  electrical   10 of 19 items passed, 4701 s
+            fail slew/func/SS: 80 pins over; worst u_slice0/cfg_rdata[9] 0.4555 ns (at most 0.32), wire33982/A 0.4555 ns (at most 0.32)
+    OPEN  ir           0 of 2 items passed, 9062 s
+            fail drop/VDD: 6.2241 % (at most 1.5), 43.6 mV at u_slice0 (88.56, 897.321)
+            fail drop/VSS: 5.6567 % (at most 1.5), 39.6 mV at u_slice0 (88.56, 896.937)
+            note: static, with ideal supplies: VDD at the 572 points of power.sources; VSS at the 572 points of power.sources
 
 The cause of the slew is in the slice. The output buffers of ``cfg_rdata`` were placed
 next to the loader's registers, up to 165 um from their pins on the north edge, so the
 wire between buffer and pin carries 54.8 fF. The slice's hand-off view puts that
 capacitance on the pin, and its output slew table starts at 357 ps. The slice's own
-sign-off, with 10 fF on each output, passes slew. The fix is to keep each port buffer
-of the slice at its pin, as the top does for its header buffers.
+sign-off, with 10 fF on each output, passes slew. Run s20 moves those buffers onto
+their pins (record "Slice port buffers and the top's grid").
 
 Drop
 ----
 
-In the partial run, with the feed points on the M7 straps every 40 um in y, VDD dropped
-3.06% (21.4 mV) at the statistics regfiles, at 303 mW; that run did not find the
-slice's own run, so the slices counted only with what their Liberty states. A trial
-build apart from the committed flow, with the M7 straps 5.4 um apart instead of
-10.8 um and the M5 straps over the regfiles 1.35 um apart, routed with setup +23.2 ps
-and hold +4.7 ps and no router marker, and dropped 1.90% on both nets at the same
-power and points. The top's grid needs more than that once each slice draws its
-195 mW through the M7 straps, so it stays open.
+With each slice at its own run's 195.1 mW, the lowest voltages are at the four slices,
+not in the statistics strip. The solver gives each slice's current to its M6 supply
+pins at the middle of the slice (x = 88.56 um), so the current runs in the few M7
+straps over that line. The statistics regfiles read 3.06% on VDD, as in the partial run
+before, which counted the slices only by their Liberty. The grid of the committed flow
+(run t19) reads 4.61% at the slices and 1.31% without the slices' power, as the record
+"Slice port buffers and the top's grid" says.
 
 Checks without a verdict
 ------------------------
 
-The run's audit of the constraints in the shift mode at SS (one timing session of one
-thread) had run for over an hour when the run was stopped, and the checks queued behind
-it had not started: sdc, constrained, exceptions, macros, grid, routing, lvs, ir,
-clocks, levels, goals and record. There is therefore no verdict of the whole run, and
-no row of the top in ``runs/signoff.csv``. The early sign-off of the placed top passes
-sdc and constrained in CI.
+The command audits the constraints of each mode at SS in one timing session of one
+thread, and it ran the top's three audits one after another, 80 minutes into the run:
+capture took 57 minutes, ir then ran alone for 14 minutes, shift took 51 minutes, and
+func had begun. Routing, sdc, constrained, exceptions, clocks, levels, goals and record
+were still to come when the run was stopped. A whole run of the top therefore takes
+about five hours. The early sign-off of the placed top passes sdc and constrained
+in CI.
 
-A second partial run on the same layout, started beside the whole run for the checks
-queued behind the audit (``--only macros,grid,routing,lvs,ir,clocks,levels,goals``),
-passed grid (7 of 7), lvs (7 of 7, on the GDS with the slice's own cells renamed) and
-macros (11 of 11) before it was stopped at the end of the session with routing, ir,
-clocks, levels and goals still running.
+A partial run on the same layout, started beside the whole run for the checks that
+come last (``--only ir,routing,clocks,levels,goals``), gave no verdict. Its routing
+check ended ``ERROR`` when the kernel stopped one routing tile (``openroad exited with -9``) for want of
+memory, which a slice run beside it shared, and the run was stopped during its own
+first audit.
