@@ -88,7 +88,7 @@ Open (each sign-off item is a row of [signoff/pending](signoff/pending)):
 
 - The top has no verdict of a whole sign-off run. The command audits the
   constraints of the top's three modes one after another, about an hour each,
-  so a whole run of the top takes over four hours. The third whole run on the
+  so a whole run of the top takes about five hours. The third whole run on the
   layout of commit 62149f5 passed 21 checks and left electrical and ir open;
   routing, sdc, constrained, exceptions, clocks, levels, goals and record had no
   verdict when it was stopped in its last audit
