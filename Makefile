@@ -118,7 +118,7 @@ signoff:
 	$(PYTHON) scripts/power_sources.py build/flow/top/final.def build/power/top_sources.toml
 	signoff run signoff/slice.toml -j 8 $(SIGNOFF_ARGS)
 	signoff run signoff/top.toml -j 8 $(SIGNOFF_ARGS)
-	$(MAKE) floorplan scan reset-sim flat-timing measure
+	$(MAKE) floorplan scan reset-sim flat-timing measure flat-ir
 
 clean:
 	rm -rf build/ci build/flow build/equiv

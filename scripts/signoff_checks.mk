@@ -33,6 +33,16 @@ MEASURE_ARGS = $(FLAT_DESIGN) $(call flat_spefs,$(FLAT_INSTANCES)) \
                --sdc $(SIGNOFF_CHECKS_ROOT)/constraints/top_func.sdc --block-def $(FLAT_SLICE)/final.def \
                $(addprefix --lef ,$(MEASURE_LEFS))
 
+# Flat static drop: both levels' layouts, the top's feed points and each level's whole sign-off run
+FLAT_IR_SOLVER  ?= $(SIGNOFF_CHECKS_ROOT)/tools/power/solver.sh
+FLAT_IR_OUT     ?= $(SIGNOFF_CHECKS_ROOT)/build/flat_ir
+FLAT_IR_RUNS    ?= $(SIGNOFF_CHECKS_ROOT)/build/signoff
+FLAT_IR_SOURCES ?= $(SIGNOFF_CHECKS_ROOT)/signoff/top_sources.toml
+FLAT_IR_ARGS = --solver $(FLAT_IR_SOLVER) --kit $(SIGNOFF_CHECKS_KIT) \
+               --top-def $(FLAT_TOP)/final.def --block-def $(FLAT_SLICE)/final.def --instances $(FLAT_INSTANCES) \
+               --sources $(FLAT_IR_SOURCES) \
+               --top-power $(FLAT_IR_RUNS)/top-final --block-power $(FLAT_IR_RUNS)/slice-final
+
 # Run a check that must fail with the given status
 signoff_checks_expect = status=0; $(1) || status=$$?; \
     if [ $$status -ne $(2) ]; then echo "signoff_checks: FAIL, $(3) not caught (status $$status)"; exit 1; fi; \
@@ -41,7 +51,7 @@ signoff_checks_expect = status=0; $(1) || status=$$?; \
 # Keep the including Makefile's default goal
 signoff_checks_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: flat-timing flat-timing-faults measure measure-faults
+.PHONY: flat-timing flat-timing-faults measure measure-faults flat-ir flat-ir-faults
 
 # Three modes at SS and FF, four sessions of one thread at a time: 3 min
 flat-timing:
@@ -69,5 +79,16 @@ measure-faults:
 	    --north 3 --out $(MEASURE_OUT)/faults/moved.def
 	@$(call signoff_checks_expect,$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/measure/measure.py $(MEASURE_ARGS) \
 	    --top-def $(MEASURE_OUT)/faults/moved.def --out $(MEASURE_OUT)/faults/moved,1,slice 1 moved north)
+
+# Both supplies, flat and each slice alone: 1 min
+flat-ir:
+	$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/flat_ir/run.py $(FLAT_IR_ARGS) --out $(FLAT_IR_OUT)/run
+
+# Ask for a top share of 0.2%, then give the slice's run as the top's: 1 min
+flat-ir-faults:
+	@$(call signoff_checks_expect,$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/flat_ir/run.py $(FLAT_IR_ARGS) \
+	    --top-pct 0.2 --nets VDD --out $(FLAT_IR_OUT)/faults/share,1,top share over 0.2%)
+	@$(call signoff_checks_expect,$(PYTHON) $(SIGNOFF_CHECKS_ROOT)/scripts/flat_ir/run.py $(FLAT_IR_ARGS) \
+	    --top-power $(FLAT_IR_RUNS)/slice-final --nets VDD --out $(FLAT_IR_OUT)/faults/run,2,powers of another layout)
 
 .DEFAULT_GOAL := $(signoff_checks_default_goal)
