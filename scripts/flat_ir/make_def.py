@@ -4,10 +4,12 @@
 The view holds the top's die, the placed cells and macros of the top and of each
 slice (the slices' cells renamed u_sliceN/NAME and moved to the slice's place), and
 the supply nets VDD and VSS with the wires of both levels. Fill and tap cells, which
-draw no current, signal nets, pins, rows and tracks are left out. Only slices placed
-in orientation N are handled; any other orientation is an error.
+draw no current, signal nets, pins, rows and tracks are left out. Slices may be placed
+in orientation N or FS (flipped north to south); the slice's vias are taken as
+symmetric about their origin, as the flow's are. Any other orientation is an error.
 
-Usage: make_def.py TOP.def SLICE.def SLICE_MASTER OUT.def
+Usage: make_def.py TOP.def SLICE.def SLICE_MASTER OUT.def [LEF ...]
+The LEFs give the heights of the slice's cells, which a flipped slice needs.
 """
 import re
 import sys
@@ -55,13 +57,49 @@ def statements(body):
         raise SystemExit("make_def: a statement has no ';'")
 
 
-def shift(text, dx, dy):
+def shift(text, dx, dy, flip_height=None):
+    """Move every point by (dx, dy); with flip_height, turn y into flip_height - y first."""
     def move(m):
         x, y = m.group(1), m.group(2)
         x = x if x == "*" else str(int(x) + dx)
-        y = y if y == "*" else str(int(y) + dy)
+        if y != "*":
+            y = str((flip_height - int(y) if flip_height is not None else int(y)) + dy)
         return f"( {x} {y}"
     return POINT.sub(move, text)
+
+
+FLIPPED = {"N": "FS", "FS": "N", "S": "FN", "FN": "S"}
+PLACE = re.compile(r"\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)")
+
+
+def cell_heights(lefs):
+    """Master -> height in DEF units (1000 a micron), from LEF SIZE lines."""
+    heights = {}
+    for lef in lefs:
+        macro = None
+        with open(lef) as f:
+            for line in f:
+                fields = line.split()
+                if fields[:1] == ["MACRO"]:
+                    macro = fields[1]
+                elif fields[:1] == ["SIZE"] and macro:
+                    heights[macro] = round(float(fields[3]) * 1000)
+    return heights
+
+
+def place_flipped(st, dx, dy, slice_height, heights):
+    """A slice component placed in a slice flipped north to south, then moved."""
+    master = st.split()[2]
+    m = PLACE.search(st)
+    if not m:
+        raise SystemExit(f"make_def: unplaced slice component: {st}")
+    if master not in heights:
+        raise SystemExit(f"make_def: no LEF height of {master}")
+    if m.group(4) not in FLIPPED:
+        raise SystemExit(f"make_def: slice component in orientation {m.group(4)}: {st}")
+    x = int(m.group(2)) + dx
+    y = slice_height - int(m.group(3)) - heights[master] + dy
+    return f"{st[:m.start()]}+ {m.group(1)} ( {x} {y} ) {FLIPPED[m.group(4)]}{st[m.end():]}"
 
 
 def lines(wiring):
@@ -70,9 +108,10 @@ def lines(wiring):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) < 5:
         raise SystemExit(__doc__)
-    top_def, slice_def, slice_master, out = sys.argv[1:]
+    top_def, slice_def, slice_master, out = sys.argv[1:5]
+    heights = cell_heights(sys.argv[5:])
 
     top = {}
     for name, first, body in sections(top_def):
@@ -96,18 +135,26 @@ def main():
             m = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", st)
             if not m:
                 raise SystemExit(f"make_def: unplaced slice: {st}")
-            if m.group(3) != "N":
-                raise SystemExit(f"make_def: slice {inst} in orientation {m.group(3)}, only N is handled")
-            slices.append((inst, int(m.group(1)), int(m.group(2))))
+            if m.group(3) not in ("N", "FS"):
+                raise SystemExit(f"make_def: slice {inst} in orientation {m.group(3)}, only N and FS are handled")
+            slices.append((inst, int(m.group(1)), int(m.group(2)), m.group(3) == "FS"))
         elif not master.startswith(SKIPPED_MASTERS):
             top_cells.append(st)
     if not slices:
         raise SystemExit(f"make_def: no instance of {slice_master} in {top_def}")
 
     sl = {}
+    slice_height = None
     for name, first, body in sections(slice_def):
         if name != "HEAD":
             sl[name] = body
+        else:
+            for line in body:
+                m = re.match(r"DIEAREA \( 0 0 \) \( \d+ (\d+) \)", line)
+                if m:
+                    slice_height = int(m.group(1))
+    if slice_height is None:
+        raise SystemExit(f"make_def: {slice_def} has no die from (0, 0)")
     for need in ("VIAS", "COMPONENTS", "SPECIALNETS"):
         if need not in sl:
             raise SystemExit(f"make_def: {slice_def} has no {need}")
@@ -159,16 +206,22 @@ def main():
         f.write(f"COMPONENTS {len(top_cells) + len(slices) * len(slice_cells)} ;\n")
         for st in top_cells:
             f.write(f"    {st}\n")
-        for inst, dx, dy in slices:
+        for inst, dx, dy, flipped in slices:
             for st in slice_cells:
-                fields = st.split(None, 2)
-                f.write(f"    - {inst}/{fields[1]} {shift(fields[2], dx, dy)}\n")
+                if flipped:
+                    st = place_flipped(st, dx, dy, slice_height, heights)
+                    fields = st.split(None, 2)
+                    f.write(f"    - {inst}/{fields[1]} {fields[2]}\n")
+                else:
+                    fields = st.split(None, 2)
+                    f.write(f"    - {inst}/{fields[1]} {shift(fields[2], dx, dy)}\n")
         f.write("END COMPONENTS\n")
         f.write("SPECIALNETS 2 ;\n")
         for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
             f.write(f"    - {net} ( * {net} ) + USE {use}\n      + ROUTED {lines(top_nets[net])}\n")
-            for inst, dx, dy in slices:
-                f.write(f"      NEW {lines(rename_vias(shift(slice_nets[net], dx, dy)))}\n")
+            for inst, dx, dy, flipped in slices:
+                wiring = shift(slice_nets[net], dx, dy, slice_height if flipped else None)
+                f.write(f"      NEW {lines(rename_vias(wiring))}\n")
             f.write("      ;\n")
         f.write("END SPECIALNETS\nEND DESIGN\n")
     print(f"make_def: {len(top_cells)} top cells, {len(slices)} slices of {len(slice_cells)} cells, "

@@ -153,7 +153,8 @@ def main():
     # Flat view, and the feed points as lines
     flat_def = out / "flat.def"
     status = subprocess.run([sys.executable, str(HERE / "make_def.py"), args.top_def, args.block_def,
-                             args.block_master, str(flat_def)]).returncode
+                             args.block_master, str(flat_def)]
+                            + env["CELL_LEFS"].split() + env["MACRO_LEFS"].split()).returncode
     if status != 0:
         fail("the flat view could not be written")
     with open(args.sources, "rb") as f:
