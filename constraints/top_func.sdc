@@ -80,6 +80,17 @@ set_multicycle_path -setup 13 -to [get_ports {scan_out[*]}]
 # Hold stays at the launching edge for the multicycle scan outputs
 set_multicycle_path -hold 12 -to [get_ports {scan_out[*]}]
 
+# The host registers hold the configuration bus a cycle before they raise cfg_valid, so each slice's stage
+# takes it on the second edge; arborg_host_regs checks in simulation that the bus is steady in that cycle
+set_multicycle_path -setup 2 -from [get_cells {u_host_regs.cfg_write* u_host_regs.cfg_word* u_host_regs.cfg_wdata*}] -to [get_pins {cfg_stage*_write*/D cfg_stage*_addr*/D cfg_stage*_wdata*/D}]
+# Hold stays at the launching edge for the two-cycle configuration bus
+set_multicycle_path -hold 1 -from [get_cells {u_host_regs.cfg_write* u_host_regs.cfg_word* u_host_regs.cfg_wdata*}] -to [get_pins {cfg_stage*_write*/D cfg_stage*_addr*/D cfg_stage*_wdata*/D}]
+# The response register takes a stage's read data a cycle after the stage has registered it;
+# arborg_host_regs checks in simulation that the data is steady in that cycle
+set_multicycle_path -setup 2 -from [get_cells {cfg_stage*_rdata* cfg_stage*_error*}] -to [get_pins {u_host_regs.response_rdata*/D u_host_regs.response_error*/D}]
+# Hold stays at the launching edge for the two-cycle read data
+set_multicycle_path -hold 1 -from [get_cells {cfg_stage*_rdata* cfg_stage*_error*}] -to [get_pins {u_host_regs.response_rdata*/D u_host_regs.response_error*/D}]
+
 # The core reset asserts at any time and is released through the synchronizers: bound its wire
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 # The synchronizers take any arrival of the core reset, so it has no hold check

@@ -298,7 +298,13 @@ strip lies to the east, each port's part in line with its slice: the statistics
 logic with the edge-13 registers, a column of the port's seven regfiles (pins
 facing west), and the output registers with a low-density corridor about 15 um
 wide along the east edge. The configuration port has a register stage beside
-each slice. The AHB bridge and the host registers were planned at the north
+each slice. Between the host registers and those stages, the bus and the read
+data each have two core cycles: the host registers raise ``cfg_valid`` a cycle
+after they set the bus, and take a stage's read data a cycle after the stage
+has registered it, so a slice access takes four edges more than a top register
+access. The constraints time those paths over two cycles, and the host
+registers check in simulation that each value is steady in the cycle before it
+is taken. The AHB bridge and the host registers were planned at the north
 end of the strip, but their snapshot and configuration paths reach all four
 ports in one cycle, so they are left to the placer, which puts them near the
 middle of the strip, until those paths have a register near each port. The top routes over the slices only on M7, so
@@ -417,3 +423,17 @@ whole sign-off runs of both levels were made on that RTL. After the freeze, an
 RTL change needs a reason from a sign-off report, a review finding or a failing
 test, and the commit that makes it names that reason. Constraints, the flow and
 the tests can still change.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Two cycles for the configuration bus and read data between the host
+       registers and the stages beside the slices (``arborg_host_regs``)
+     - Setup misses of the routed top on those paths: -24.4 ps in run t21 and
+       -31.9 ps in run t22, from the stage beside slice 0 to the host's response
+       register, about 380 um apart (record "Configuration paths, grid and port
+       buffers")

@@ -53,7 +53,7 @@ module arborg_host_regs (
   logic [3:0][3:0]  snap_select;
   logic [3:0][511:0] snap_words;
   logic [3:0][31:0] snap_word_data;
-  logic [2:0]       slice_pending;
+  logic [4:0]       slice_pending;
   logic             slice_returned;
   logic [1:0]       slice_select;
   logic [5:0]       cfg_word;
@@ -157,8 +157,11 @@ module arborg_host_regs (
   end
 
   // Sequence the access
-  // A slice access waits two edges more than a local one, because the top
-  // registers the configuration port beside each slice, on the way out and back.
+  // A slice access waits four edges more than a local one. The top registers
+  // the configuration port beside each slice, on the way out and back, and the
+  // bus and the read data each get two cycles for the wire between the host
+  // registers and those stages: cfg_valid rises a cycle after the bus, and the
+  // response takes the read data a cycle after the stage has registered it.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       local_pending <= 1'b0;
@@ -170,11 +173,11 @@ module arborg_host_regs (
     end else begin
       local_pending <= access_valid && !slice_page;
       local_returned <= local_pending;
-      slice_pending <= {slice_pending[1:0], access_valid && slice_page};
-      slice_returned <= slice_pending[2];
+      slice_pending <= {slice_pending[3:0], access_valid && slice_page};
+      slice_returned <= slice_pending[4];
       response_valid <= local_returned || slice_returned;
       for (int port = 0; port < 4; port++) begin
-        cfg_valid[port] <= access_valid && slice_page && access_addr[9:8] == 2'(port);
+        cfg_valid[port] <= slice_pending[0] && access_addr[9:8] == 2'(port);
       end
     end
   end
@@ -208,5 +211,23 @@ module arborg_host_regs (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // The constraints time the configuration bus into the stages, and the stages'
+  // read data into the response register, over two core cycles. Check in
+  // simulation that each value is steady for the cycle before it is taken.
+  logic [38:0] bus_last;
+  logic [32:0] read_last;
+  always_ff @(posedge clk_core) begin
+    bus_last <= {cfg_write, cfg_word, cfg_wdata};
+    read_last <= {cfg_error[slice_select], cfg_rdata[slice_select]};
+    if (rst_n && |cfg_valid && {cfg_write, cfg_word, cfg_wdata} !== bus_last) begin
+      $error("arborg_host_regs: the configuration bus changed in the cycle before the stages took it");
+    end
+    if (rst_n && slice_returned && {cfg_error[slice_select], cfg_rdata[slice_select]} !== read_last) begin
+      $error("arborg_host_regs: the read data changed in the cycle before the response took it");
+    end
+  end
+`endif
 
 endmodule
