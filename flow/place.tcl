@@ -37,6 +37,18 @@ stitch_domains $scan_domains $scan_buffer
 # Buffer every port, then place the new cells among the others
 buffer_ports -buffer_cell $port_buffer
 
+# Keep the port buffers through repair, which otherwise removes some of them as it rebuffers
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $port_buffer && [regexp {^(input|output)\d+$} [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "place: $kept port buffers kept through repair"
+}
+
 # Fence the header port buffers into the column of rows west of the slices
 if {[info exists port_buffer_fence]} {
     set west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
@@ -58,6 +70,28 @@ if {[info exists port_buffer_fence]} {
     puts "place: $fenced header port buffers fenced west of the slices"
 }
 global_placement -incremental -density $place_density
+
+# Move the output port buffers onto their pins, since a hand-off view puts the wire between buffer and pin on the pin
+if {[info exists port_buffer_at_pins]} {
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ni $port_buffer_at_pins || [$bterm getNet] eq "NULL"} { continue }
+        set pin [$bterm getBBox]
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+            set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+            set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    puts "place: $moved port buffers moved onto their pins"
+}
 
 # Repair slew, load and fanout, which builds the shift enable's buffer tree
 estimate_parasitics -placement

@@ -29,6 +29,10 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
+# Output port buffers on their pins, since the hand-off view puts the wire between buffer and pin on the pin
+set port_buffer_at_pins OUTPUT
+# Port buffers kept through repair, which removed one input's buffer as it rebuffered the net
+set keep_port_buffers 1
 set place_density 0.55
 set pin_keepout 4.0
 set setup_margin 0
