@@ -22,7 +22,9 @@ set followpin_layers {M1 M2}
 # Straps as dense as the slice's, since the statistics strip draws about as much power per area as a slice
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513}
-set strap_m7 {-width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0}
+# M7 straps at twice the M6 pitch: the slices draw their current through them from feed points 40 um
+# apart, and 0.544 um is the widest M7 that the kit allows
+set strap_m7 {-width 0.544 -spacing 0.192 -pitch 2.7 -offset 2.0}
 # M5 straps twice as dense over the regfiles, whose M4 rails otherwise reach M6 through too few vias
 set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3}
 set via_m6_m7 {-cut_pitch {0.34 0.08}}
