@@ -1,0 +1,179 @@
+Flat static drop of the top with its slices
+===========================================
+
+The sign-off command's drop check solves each level alone. At the top, each slice is one
+block instance that draws the slice's whole power (195.1 mW) from one node, which the
+solver joins to the slice's M6 supply pins near the middle of the slice. The slice's own
+cells draw that current through all of its pins. The requirements set 3% of a rail for
+the whole drop, which the plan shares as 1.5% for a slice and 1.5% for the top.
+
+``scripts/flat_ir`` (``make flat-ir``, run by ``make signoff`` after both whole runs)
+solves both levels as one network:
+
+- ``make_def.py`` writes a flat supply view: the top's cells and regfiles, each slice's
+  cells and memories moved to the slice's place (and flipped for a slice placed FS), and
+  the supply wires and vias of both levels. Fill and tap cells, which draw nothing, are
+  left out.
+- ``solve.tcl`` runs the layout tool's power grid solver on it, with the kit's layer
+  resistances (from ``setRC.tcl``: resistance per micron at the minimum width; M8, M9
+  and V9 take M7's and V8's), the instance powers of each level's own sign-off run, and
+  a source the width of the strap at each of the top's feed points. It also solves the
+  slice alone, fed over all of its supply pins, as the sign-off command feeds it.
+- ``run.py`` refuses powers from a sign-off run whose report does not list the same
+  layout, and judges for each supply: the whole drop at every instance against 3%, and
+  the top's share against 1.5% (at a slice instance, its flat drop less its drop in the
+  slice alone; at a top instance, its whole drop). Standard cells and memories are given
+  apart, since a memory or regfile draws its power at one node in both tools' solvers.
+
+Checks of the method
+--------------------
+
+On the layout of commit b8ade7a (run t19), with the instance powers of that layout's
+partial sign-off run (``--only ir``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Solver
+     - VDD drop
+   * - Top with lumped slices, the sign-off command's model (this script's ``lumped`` mode)
+     - OpenROAD's
+     - 4.59%
+   * - Same, the sign-off command's own check
+     - OpenROAD's, run by the command
+     - 4.61%
+   * - Same
+     - the layout tool's
+     - 1.42%
+   * - Slice alone, fed over its pins
+     - the layout tool's
+     - 0.83% (VSS 1.07%)
+   * - Slice alone, the slice's own sign-off run
+     - OpenROAD's, run by the command
+     - 0.79% (VSS 1.04%)
+
+So the script's resistances, sources and powers reproduce the command's figure to
+0.02 points with the same solver. The two solvers agree on the slice alone, but differ by
+a factor of three on the lumped slices: where the block's current enters its pins is a
+choice of each solver, not of the design.
+
+The flat model was solved by both solvers on the same inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mV)
+     - layout tool, VDD
+     - OpenROAD, VDD
+     - layout tool, VSS
+     - OpenROAD, VSS
+   * - top share at slice cells
+     - 10.04
+     - 10.41
+     - 13.32
+     - 12.68
+   * - top share at slice memories
+     - 21.71
+     - 23.28
+     - 22.63
+     - 24.40
+   * - whole drop at cells
+     - 14.51
+     - 13.52
+     - 14.48
+     - 13.31
+   * - whole drop at memories
+     - 25.80
+     - 28.70
+     - 30.02
+     - 31.66
+
+Each of the layout tool's solves took under 20 s; the four solves of the run with
+OpenROAD's solver took about half an hour together.
+
+Result on the committed layout
+------------------------------
+
+On the layout of run t19 the check fails (exit 1):
+
+::
+
+    net  figure                              mV      %  limit  verdict
+    VDD  top share at slice cells         10.04   1.43    1.5  pass
+    VDD  top share at slice macros        21.71   3.10    1.5  FAIL
+    VDD  top share at top cells            9.37   1.34    1.5  pass
+    VDD  top share at top macros           9.92   1.42    1.5  pass
+    VDD  total cells                      14.51   2.07    3.0  pass
+    VDD  total macros                     25.80   3.69    3.0  FAIL
+    VSS  top share at slice cells         13.32   1.90    1.5  FAIL
+    VSS  top share at slice macros        22.63   3.23    1.5  FAIL
+    VSS  top share at top cells            9.54   1.36    1.5  pass
+    VSS  top share at top macros           9.90   1.41    1.5  pass
+    VSS  total cells                      14.48   2.07    3.0  pass
+    VSS  total macros                     30.02   4.29    3.0  FAIL
+
+The top's share is largest in each slice's west part, at x = 20 to 60 um, where the
+extractor and the column of twenty address and tag tables draw the most current per
+area; it falls to 2 to 3 mV in the east part. So the open drop item of the top is not
+only a matter of where the command's solver puts the slice's current: with every cell
+drawing its own, the top's grid over the slices' west part still takes more than its
+1.5%.
+
+Trial grid
+----------
+
+Run t22 put the top's M7 straps at 2.7 um in place of 5.4 um (0.544 um is the widest
+M7 that the kit's width table allows), which doubles the feed points to 2,288 a net,
+and run t26 is the flow with that grid (record "Configuration paths, grid and port
+buffers"). A model of the change on the flat view of t19, with the top's M7 straps
+twice as wide and the feed points unchanged, brought the top's share at slice cells
+from 10.0 to 5.1 mV on VDD and from 13.3 to 7.6 mV on VSS. The results of the check on
+t26 are below.
+
+Result on run t26
+-----------------
+
+Run t26 is the layout of the flow as committed with the new grid and the slice of run
+s20. The top's instance powers are those of its partial run (``--only slack,electrical,ir``)
+and the slices' those of s20's whole run (SIGNOFF PASS). The check fails (exit 1) on
+the memory nodes only:
+
+::
+
+    net  figure                              mV      %  limit  verdict
+    VDD  top share at slice cells          5.02   0.72    1.5  pass
+    VDD  top share at slice macros        13.28   1.90    1.5  FAIL
+    VDD  top share at top cells            7.14   1.02    1.5  pass
+    VDD  top share at top macros           7.34   1.05    1.5  pass
+    VDD  total cells                       9.33   1.33    3.0  pass
+    VDD  total macros                     17.40   2.49    3.0  pass
+    VSS  top share at slice cells          6.91   0.99    1.5  pass
+    VSS  top share at slice macros        13.95   1.99    1.5  FAIL
+    VSS  top share at top cells            9.02   1.29    1.5  pass
+    VSS  top share at top macros           7.39   1.06    1.5  pass
+    VSS  total cells                       9.02   1.29    3.0  pass
+    VSS  total macros                     21.31   3.04    3.0  FAIL
+
+The top's share at the slices' standard cells fell from 1.43% and 1.90% to 0.72% and
+0.99%. What fails is the node at which each address or tag table of the slices' west
+column draws its 1 or 4 mW, at x = 41.8 um; in the slice alone that node reads up to
+1.07% on VSS.
+
+Failing on bad input
+--------------------
+
+``make flat-ir-faults`` asks for a top share of at most 0.2% (the check fails, exit 1,
+on every kind of figure) and then gives the slice's run as the top's (the check stops,
+exit 2: the run did not read the top's layout). A third bad input, feed points of
+another grid, stopped the solve with "no M7 strap of VDD under the feed point".
+
+Weaknesses
+----------
+
+- Memories and regfiles draw their power at one node in both solvers, as in the
+  sign-off command's own check, so their figures measure that model as much as the grid.
+- The instance powers are read from the solver script that the sign-off command leaves
+  in its run folder (``ir/NET.tcl``), not from a documented output; the check stops if
+  the script or its power list is missing.
+- Only static drop is judged; current density is not.
