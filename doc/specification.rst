@@ -342,7 +342,9 @@ Power
 The 3% static drop is shared as 1.5% for a slice, from its M6 pins down, and
 1.5% for the top, from its M7 feed points to its own cells and to the slices'
 pins. The top's feed points lie on its M7 straps every 40 um in y, where the
-chip's M8 straps cross. Memory power is taken as 4 mW for each 64x256, 1 mW for
+chip's M8 straps cross. The M7 straps are 0.544 um wide, the widest M7 that the
+kit allows, and 2.7 um apart, so that each slice draws its current through many
+of them. Memory power is taken as 4 mW for each 64x256, 1 mW for
 each 64x28 and 2.5 mW for each 128x64, which is 48 mW in a slice and 70 mW in
 the top. The top's drop analysis must carry each slice's whole power
 (memories, cells and clock), since the slices' current flows through the top's

@@ -448,9 +448,64 @@ the router's marker count on the filled layout. The top's trial routes are in
      - 0
      - 177,738
      - ``port_buffers_and_grid.rst``
+   * - t22
+     - top
+     - final
+     - -31.9
+     - -85.0
+     - 7.1
+     - 0
+     - 0
+     - 177,925
+     - ``config_paths_and_grid.rst``
+   * - t23
+     - top
+     - detailed routing, stopped
+     - -252.1
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``config_paths_and_grid.rst``
+   * - t24
+     - top
+     - final
+     - -126.7
+     - -335.9
+     - 10.2
+     - 0
+     - 0
+     - 177,899
+     - ``config_paths_and_grid.rst``
+   * - t25
+     - top
+     - final
+     - -4.1
+     - -6.6
+     - 11.7
+     - 0
+     - 0
+     - 177,903
+     - ``config_paths_and_grid.rst``
+   * - t26
+     - top
+     - final
+     - 9.6
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 177,936
+     - ``config_paths_and_grid.rst``
 
-Runs s18 and t19 are the flow as committed: t19 is the top's new grid on the slice of
-s18. Runs s19 and s20 moved the slice's output port buffers onto their pins and kept
+Runs s20 and t26 are the flow as committed: the slice with its output port buffers on
+their pins and its port buffers kept through repair (s20), and the top with two-cycle
+configuration paths and M7 straps 2.7 um apart (t26); a clean build of that flow gives
+the same DEF as those runs. Runs t22 to t25 led there, as ``config_paths_and_grid.rst``
+says. Runs s18 and t19 were the flow of commit b8ade7a, whose layout had the latest
+whole sign-off runs of both levels; t19 is the top's denser M5 and M6 grid on the slice
+of s18. Runs s19 and s20 moved the slice's output port buffers onto their pins and kept
 them through repair, and t18, t20 and t21 put the top on those slices, as
 ``port_buffers_and_grid.rst`` says. Runs s18 and t17 were the flow of commit 62149f5,
 whose layout had the whole sign-off runs. Runs s16 and s17 changed the slice's
@@ -463,4 +518,4 @@ both levels. ``flow_checks.rst`` records the flow's own
 constraint checks failing on bad inputs, and ``early_signoff.rst`` the sign-off command's
 early verdicts. The pictures ``slice_place.png`` and ``top_place.png`` show the placed
 layouts of s11 and t9, and ``slice_route.png`` and ``top_route.png`` the routed layouts of
-s18 and t17.
+s18 and t19.
