@@ -92,10 +92,10 @@ The flat model was solved by both solvers on the same inputs:
 Each of the layout tool's solves took under 20 s; the four solves of the run with
 OpenROAD's solver took about half an hour together.
 
-Result on the committed layout
-------------------------------
+Result on run t19
+-----------------
 
-On the layout of run t19 the check fails (exit 1):
+On the layout of run t19, the flow of commit b8ade7a, the check fails (exit 1):
 
 ::
 
@@ -134,8 +134,8 @@ t26 are below.
 Result on run t26
 -----------------
 
-Run t26 is the layout of the flow as committed with the new grid and the slice of run
-s20. The top's instance powers are those of its partial run (``--only slack,electrical,ir``)
+Run t26 is the layout of the flow with the new grid, the two-cycle configuration paths
+and the slice of run s20. The top's instance powers are those of its partial run (``--only slack,electrical,ir``)
 and the slices' those of s20's whole run (SIGNOFF PASS). The check fails (exit 1) on
 the memory nodes only:
 
