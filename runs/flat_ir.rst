@@ -95,7 +95,9 @@ OpenROAD's solver took about half an hour together.
 Result on run t19
 -----------------
 
-On the layout of run t19, the flow of commit b8ade7a, the check fails (exit 1):
+On the layout of run t19, the flow of commit b8ade7a, the check fails (exit 1), with
+the same figures from the instance powers of the partial run above and from those of
+the top's whole run of that layout:
 
 ::
 
