@@ -23,7 +23,15 @@ solves both levels as one network:
   layout, and judges for each supply: the whole drop at every instance against 3%, and
   the top's share against 1.5% (at a slice instance, its flat drop less its drop in the
   slice alone; at a top instance, its whole drop). Standard cells and memories are given
-  apart, since a memory or regfile draws its power at one node in both tools' solvers.
+  apart.
+- Memories and regfiles: a block instance draws its power at one node in both tools'
+  solvers. ``run.py`` now has ``make_def.py --spread`` draw each memory and regfile as
+  its M4 supply rails (those on which a via of the grid lands) with a small
+  tap cell every 1.35 um along each pair of rails, and the solver shares the macro's
+  power equally among its taps, as an array draws it along its rails. The slice alone
+  is written the same way (``--alone``). ``run.py --lumped-macros`` gives the earlier
+  model, with each macro at one node; the results below up to "Result on run t26" are of
+  that model.
 
 Checks of the method
 --------------------

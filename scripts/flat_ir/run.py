@@ -14,9 +14,11 @@ then judges, for each supply net:
   instance its flat drop less its drop in the slice alone, fed over its supply pins by
   the same solver; against the top's part of the drop (--top-pct, 1.5%).
 
-Memories and regfiles are solved as single instances, which draw their power at one
-point, as the sign-off command solves them; their figures are given apart from the
-standard cells'.
+Memories and regfiles draw their power along their M4 supply rails: each is drawn as its
+rails, where a via of the grid lands on them, with a small tap every --tap-pitch um
+along each pair of rails, and its power is shared equally among its taps. With
+--lumped-macros each draws it as one instance instead, at one node, as the sign-off
+command solves them. Their figures are given apart from the standard cells'.
 
 Exit status: 0 when every figure is within its limit, 1 when one is not, 2 when an
 input is missing, a solve fails or a line can't be read.
@@ -32,7 +34,7 @@ import tomllib
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-MACRO_PREFIXES = ("fakeram", "fakeregfile")
+MACRO_PREFIXES = ("fakeram", "fakeregfile", "FLAT_IR_TAP")
 
 
 def fail(msg):
@@ -95,9 +97,10 @@ def read_voltages(path):
     return volts
 
 
-def solve(args, mode, net, layout, powers, out_stem, env_base):
+def solve(args, mode, net, layout, powers, out_stem, env_base, taps=None):
     env = dict(env_base)
     env.update({
+        "FLAT_IR_TAPS": str(taps) if taps else "",
         "FLAT_IR_MODE": mode, "FLAT_IR_DEF": str(layout), "FLAT_IR_NET": net,
         "FLAT_IR_VOLTS": str(args.volts), "FLAT_IR_POWER": " ".join(powers),
         "FLAT_IR_SLICES": " ".join(args.instances), "FLAT_IR_OUT": str(out_stem),
@@ -129,6 +132,8 @@ def main():
     p.add_argument("--top-pct", type=float, default=1.5)
     p.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     p.add_argument("--threads", default="4")
+    p.add_argument("--lumped-macros", action="store_true", help="each macro draws its power at one node")
+    p.add_argument("--tap-pitch", type=float, default=1.35, help="um between a macro's taps along a rail")
     p.add_argument("--out", required=True)
     args = p.parse_args()
 
@@ -150,11 +155,23 @@ def main():
         "THREADS": args.threads,
     })
 
-    # Flat view, and the feed points as lines
+    # Flat view, the slice alone, and the feed points as lines
     flat_def = out / "flat.def"
-    status = subprocess.run([sys.executable, str(HERE / "make_def.py"), args.top_def, args.block_def,
-                             args.block_master, str(flat_def)]
-                            + env["CELL_LEFS"].split() + env["MACRO_LEFS"].split()).returncode
+    block_def = Path(args.block_def)
+    flat_taps = block_taps = None
+    lefs = env["CELL_LEFS"].split() + env["MACRO_LEFS"].split()
+    view = [sys.executable, str(HERE / "make_def.py"), args.top_def, args.block_def, args.block_master]
+    if args.lumped_macros:
+        status = subprocess.run(view + [str(flat_def)] + lefs).returncode
+    else:
+        tap_lef = out / "tap.lef"
+        spread = ["--spread", str(tap_lef), "--tap-pitch", str(args.tap_pitch)]
+        block_def = out / "alone.def"
+        status = subprocess.run(view + [str(flat_def)] + lefs + spread).returncode
+        if status == 0:
+            status = subprocess.run(view + [str(block_def)] + lefs + spread + ["--alone"]).returncode
+        env["MACRO_LEFS"] += f" {tap_lef}"
+        flat_taps, block_taps = Path(f"{flat_def}.taps"), Path(f"{block_def}.taps")
     if status != 0:
         fail("the flat view could not be written")
     with open(args.sources, "rb") as f:
@@ -175,8 +192,8 @@ def main():
                 fail(f"missing the instance powers {path}")
 
         flat = solve(args, "flat", net, flat_def, ["top", str(top_power), "slice", str(block_power)],
-                     out / "flat", env)
-        block = solve(args, "block", net, Path(args.block_def), ["top", str(block_power)], out / "block", env)
+                     out / "flat", env, flat_taps)
+        block = solve(args, "block", net, block_def, ["top", str(block_power)], out / "block", env, block_taps)
 
         ground = net in ("VSS", "GND")
         def drop(v):
@@ -213,7 +230,9 @@ def main():
                 over.append(f"{net} {key}")
             rows.append((net, key, mv, pct, limit, verdict, name, x, y))
 
+    model = "each at one node" if args.lumped_macros else f"along their rails, a tap every {args.tap_pitch} um"
     lines = ["Flat static drop: worst figure of each kind, in mV and % of the supply",
+             f"Memories and regfiles draw their power {model}",
              f"{'net':4} {'figure':30} {'mV':>7} {'%':>6} {'limit':>6}  verdict  instance (x, y um)"]
     for net, key, mv, pct, limit, verdict, name, x, y in rows:
         lim = f"{limit:.1f}" if limit is not None else "-"

@@ -19,6 +19,8 @@
 #   FLAT_IR_SLICES  the slice instances (flat mode)
 #   FLAT_IR_SOURCES file of feed points, a line each: layer x y (um); not read in block mode
 #   FLAT_IR_OUT     stem of the output files
+#   FLAT_IR_TAPS    optional: the taps file of make_def.py --spread; a macro listed there draws
+#                   its power through its taps, in equal parts
 #   TECH_LEF, CELL_LEFS, MACRO_LEFS, PLATFORM, THREADS
 # Layer resistances come from the kit's RC settings ($PLATFORM/setRC.tcl): a routing
 # layer's resistance per micron at its minimum width gives its sheet resistance; M8 and
@@ -87,6 +89,20 @@ proc read_powers {file} {
 set names {}
 foreach inst [$block getInsts] { dict set names [string map {\\ {}} [$inst getName]] [$inst getName] }
 
+# Macros drawn as rails and taps, with their number of taps
+set taps {}
+if {[info exists ::env(FLAT_IR_TAPS)] && $::env(FLAT_IR_TAPS) ne ""} {
+    set f [open $::env(FLAT_IR_TAPS)]
+    foreach line [split [read $f] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} { continue }
+        if {[llength $line] != 2 || ![string is integer -strict [lindex $line 1]]} { error "flat_ir: unparsed taps line: $line" }
+        dict set taps {*}$line
+    }
+    close $f
+    if {[dict size $taps] == 0} { error "flat_ir: no macro in $::env(FLAT_IR_TAPS)" }
+}
+set spread 0
+
 set total 0.0
 set given 0
 set missing 0
@@ -101,6 +117,17 @@ foreach {level file} $::env(FLAT_IR_POWER) {
         foreach {name w} $watts {
             # In the flat view the slices' own cells stand in for the slice instances
             if {$mode eq "flat" && $level ne "slice" && $name in $::env(FLAT_IR_SLICES)} { continue }
+            if {[dict exists $taps $prefix$name]} {
+                set count [dict get $taps $prefix$name]
+                for {set i 0} {$i < $count} {incr i} {
+                    if {![dict exists $names $prefix${name}__tap$i]} { error "flat_ir: no tap $prefix${name}__tap$i" }
+                    set_pdnsim_inst_power -inst [dict get $names $prefix${name}__tap$i] -power [expr {$w / $count}]
+                }
+                set total [expr {$total + $w}]
+                incr given
+                incr spread
+                continue
+            }
             if {![dict exists $names $prefix$name]} {
                 incr missing
                 if {$missing <= 5} { puts "flat_ir: no instance $prefix$name" }
@@ -114,6 +141,10 @@ foreach {level file} $::env(FLAT_IR_POWER) {
 }
 if {$missing > 0} { error "flat_ir: $missing instances with a power are not in the layout" }
 puts [format "flat_ir: %d instances, %.1f mW in all" $given [expr {$total * 1000}]]
+if {[dict size $taps] > 0} {
+    if {$spread != [dict size $taps]} { error "flat_ir: $spread of [dict size $taps] macros with taps were given a power" }
+    puts "flat_ir: $spread macros draw their power through their taps"
+}
 
 # A block alone is fed over the whole of its supply pins; the top at its feed points
 if {$mode eq "block"} {
