@@ -170,6 +170,62 @@ The top's share at the slices' standard cells fell from 1.43% and 1.90% to 0.72%
 column draws its 1 or 4 mW, at x = 41.8 um; in the slice alone that node reads up to
 1.07% on VSS.
 
+Memories along their rails, on run t26
+--------------------------------------
+
+The same inputs as above (t26's layout, the top's partial run and s20's whole run), with
+each memory and regfile drawn along its rails (the default of ``run.py`` since this
+section; ``--lumped-macros`` reproduced the report above line for line). The check
+fails (exit 1):
+
+::
+
+    net  figure                              mV      %  limit  verdict
+    VDD  slice alone macros                3.29   0.47      -  shown
+    VDD  top share at slice cells          5.02   0.72    1.5  pass
+    VDD  top share at slice macros        13.08   1.87    1.5  FAIL
+    VDD  top share at top macros           7.03   1.00    1.5  pass
+    VDD  total macros                     15.93   2.28    3.0  pass
+    VSS  slice alone macros                7.92   1.13      -  shown
+    VSS  top share at slice cells          6.96   0.99    1.5  pass
+    VSS  top share at slice macros        14.51   2.07    1.5  FAIL
+    VSS  top share at top macros           7.54   1.08    1.5  pass
+    VSS  total macros                     21.61   3.09    3.0  FAIL
+
+So the memory figures are not an artefact of the one-node model: drawn along their
+rails, the tables of the west column read much as before. To find where the drop lies,
+``run.py --scale LAYER FACTOR`` scales one layer's resistance in both solves (a
+diagnosis, exit 2, no verdict). Worst figures at the slices' memories, VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scaled
+     - top share at slice memories
+     - whole drop at memories
+   * - nothing (the check)
+     - 14.51 mV
+     - 21.61 mV
+   * - M7 by 0.01
+     - 2.15 mV
+     - 9.96 mV
+   * - M7 by 0.5
+     - 9.25 mV
+     - 16.58 mV
+   * - M6 by 0.01
+     - 4.58 mV
+     - 12.43 mV
+   * - V6 by 0.01
+     - 13.31 mV
+     - 20.48 mV
+
+Most of the top's share is in its M7 straps, which carry the current of the slices'
+west part along y to the feed points 40 um apart; the slice's M6 straps take most of
+the rest, and the vias between them little. With M7 twice as conductive the memories
+would pass (1.32% share, 2.37% whole). The next step is therefore more M7 over the
+slices' west part, where no signal of the top is routed on M7 (record "Trial of more
+M7 over the slices' west part" below, when it has run).
+
 Failing on bad input
 --------------------
 
@@ -181,8 +237,9 @@ another grid, stopped the solve with "no M7 strap of VDD under the feed point".
 Weaknesses
 ----------
 
-- Memories and regfiles draw their power at one node in both solvers, as in the
-  sign-off command's own check, so their figures measure that model as much as the grid.
+- Memories and regfiles draw their power along their M4 rails, equally at every tap, and
+  only from rails on which a via of the grid lands; how a real array's current is spread
+  over its rails is not known from the memories' views.
 - The instance powers are read from the solver script that the sign-off command leaves
   in its run folder (``ir/NET.tcl``), not from a documented output; the check stops if
   the script or its power list is missing.

@@ -21,7 +21,8 @@ along each pair of rails, and its power is shared equally among its taps. With
 command solves them. Their figures are given apart from the standard cells'.
 
 Exit status: 0 when every figure is within its limit, 1 when one is not, 2 when an
-input is missing, a solve fails or a line can't be read.
+input is missing, a solve fails or a line can't be read, and 2 for a diagnosis with
+--scale, which gives figures but no verdict.
 """
 import argparse
 import csv
@@ -101,6 +102,7 @@ def solve(args, mode, net, layout, powers, out_stem, env_base, taps=None):
     env = dict(env_base)
     env.update({
         "FLAT_IR_TAPS": str(taps) if taps else "",
+        "FLAT_IR_SCALE": " ".join(args.scale),
         "FLAT_IR_MODE": mode, "FLAT_IR_DEF": str(layout), "FLAT_IR_NET": net,
         "FLAT_IR_VOLTS": str(args.volts), "FLAT_IR_POWER": " ".join(powers),
         "FLAT_IR_SLICES": " ".join(args.instances), "FLAT_IR_OUT": str(out_stem),
@@ -132,6 +134,8 @@ def main():
     p.add_argument("--top-pct", type=float, default=1.5)
     p.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     p.add_argument("--threads", default="4")
+    p.add_argument("--scale", nargs=2, action="extend", default=[], metavar=("LAYER", "FACTOR"),
+                   help="for diagnosis only: scale a layer's resistance (the verdict is then not the design's)")
     p.add_argument("--lumped-macros", action="store_true", help="each macro draws its power at one node")
     p.add_argument("--tap-pitch", type=float, default=1.35, help="um between a macro's taps along a rail")
     p.add_argument("--out", required=True)
@@ -231,17 +235,22 @@ def main():
             rows.append((net, key, mv, pct, limit, verdict, name, x, y))
 
     model = "each at one node" if args.lumped_macros else f"along their rails, a tap every {args.tap_pitch} um"
+    if args.scale:
+        model += "; DIAGNOSIS ONLY, resistances scaled: " + " ".join(args.scale)
     lines = ["Flat static drop: worst figure of each kind, in mV and % of the supply",
              f"Memories and regfiles draw their power {model}",
              f"{'net':4} {'figure':30} {'mV':>7} {'%':>6} {'limit':>6}  verdict  instance (x, y um)"]
     for net, key, mv, pct, limit, verdict, name, x, y in rows:
         lim = f"{limit:.1f}" if limit is not None else "-"
         lines.append(f"{net:4} {key:30} {mv:7.2f} {pct:6.2f} {lim:>6}  {verdict or 'shown':7}  {name} ({x:.2f}, {y:.2f})")
-    lines.append("flat_ir: " + ("FAIL, " + ", ".join(over) if over else "PASS"))
+    if args.scale:
+        lines.append("flat_ir: DIAGNOSIS with scaled resistances, no verdict on the design")
+    else:
+        lines.append("flat_ir: " + ("FAIL, " + ", ".join(over) if over else "PASS"))
     report = "\n".join(lines) + "\n"
     (out / "flat_ir.rpt").write_text(report)
     print(report, end="")
-    sys.exit(1 if over else 0)
+    sys.exit(2 if args.scale else 1 if over else 0)
 
 
 if __name__ == "__main__":

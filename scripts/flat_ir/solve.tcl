@@ -19,6 +19,7 @@
 #   FLAT_IR_SLICES  the slice instances (flat mode)
 #   FLAT_IR_SOURCES file of feed points, a line each: layer x y (um); not read in block mode
 #   FLAT_IR_OUT     stem of the output files
+#   FLAT_IR_SCALE   optional, for diagnosis: "LAYER FACTOR ..." pairs that scale layers' resistances
 #   FLAT_IR_TAPS    optional: the taps file of make_def.py --spread; a macro listed there draws
 #                   its power through its taps, in equal parts
 #   TECH_LEF, CELL_LEFS, MACRO_LEFS, PLATFORM, THREADS
@@ -60,6 +61,14 @@ foreach layer {V1 V2 V3 V4 V5 V6 V7 V8 V9} {
     [$tech findLayer $layer] setResistance $cut
 }
 [$tech findLayer V0] setResistance 0.0
+if {[info exists ::env(FLAT_IR_SCALE)] && $::env(FLAT_IR_SCALE) ne ""} {
+    foreach {layer factor} $::env(FLAT_IR_SCALE) {
+        set l [$tech findLayer $layer]
+        if {$l eq "NULL" || ![string is double -strict $factor]} { error "flat_ir: unparsed scale $layer $factor" }
+        $l setResistance [expr {[$l getResistance] * $factor}]
+        puts "flat_ir: $layer resistance scaled by $factor, for diagnosis"
+    }
+}
 
 # Join every cell's supply pins to the nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
