@@ -344,7 +344,11 @@ The 3% static drop is shared as 1.5% for a slice, from its M6 pins down, and
 pins. The top's feed points lie on its M7 straps every 40 um in y, where the
 chip's M8 straps cross. The M7 straps are 0.544 um wide, the widest M7 that the
 kit allows, and 2.7 um apart, so that each slice draws its current through many
-of them. Memory power is taken as 4 mW for each 64x256, 1 mW for
+of them. Over the slices' west part, where the extractor and the column of
+address and tag tables draw the most current per area, a second set of M7 straps,
+0.416 um wide, lies between those of the first: with the first set alone, the top's
+share of the drop at those memories was 1.9% and 2.1%, most of it in the M7
+straps between the feed points. Memory power is taken as 4 mW for each 64x256, 1 mW for
 each 64x28 and 2.5 mW for each 128x64, which is 48 mW in a slice and 70 mW in
 the top. The top's drop analysis must carry each slice's whole power
 (memories, cells and clock), since the slices' current flows through the top's

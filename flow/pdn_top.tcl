@@ -17,6 +17,7 @@ foreach layer $followpin_layers {
 add_pdn_stripe -grid core -layer M5 {*}$strap_m5
 add_pdn_stripe -grid core -layer M6 {*}$strap_m6
 add_pdn_stripe -grid core -layer M7 {*}$strap_m7
+add_pdn_stripe -grid core -layer M7 {*}$strap_m7_west
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

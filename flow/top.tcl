@@ -25,6 +25,10 @@ set strap_m6 {-width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513}
 # M7 straps at twice the M6 pitch: the slices draw their current through them from feed points 40 um
 # apart, and 0.544 um is the widest M7 that the kit allows
 set strap_m7 {-width 0.544 -spacing 0.192 -pitch 2.7 -offset 2.0}
+# A second set of M7 straps between those over the slices' west part (x = 11 to 111 um), where the
+# extractor and the column of address and tag tables draw the most current per area, and where no
+# signal of the top is routed on M7; 0.416 um wide, which keeps 0.198 um from the first set
+set strap_m7_west {-width 0.416 -spacing 0.192 -pitch 2.7 -offset 11.514 -number_of_straps 37}
 # M5 straps twice as dense over the regfiles, whose M4 rails otherwise reach M6 through too few vias
 set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3}
 set via_m6_m7 {-cut_pitch {0.34 0.08}}
