@@ -116,6 +116,8 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) -C flow slice-final top-final
 	$(PYTHON) scripts/power_sources.py build/flow/top/final.def build/power/top_sources.toml
+	@cmp -s build/power/top_sources.toml signoff/top_sources.toml || \
+	    { echo "signoff: the routed top's feed points differ from signoff/top_sources.toml; write them there"; exit 1; }
 	signoff run signoff/slice.toml -j 8 $(SIGNOFF_ARGS)
 	signoff run signoff/top.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) floorplan scan reset-sim flat-timing measure flat-ir
