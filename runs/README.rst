@@ -498,11 +498,23 @@ the router's marker count on the filled layout. The top's trial routes are in
      - 0
      - 177,936
      - ``config_paths_and_grid.rst``
+   * - t27
+     - top
+     - final
+     - 22.5
+     - 0
+     - 12.4
+     - 0
+     - 0
+     - 177,875
+     - ``west_m7.rst``
 
-Runs s20 and t26 are the flow as committed: the slice with its output port buffers on
+Runs s20 and t27 are the flow as committed: the slice with its output port buffers on
 their pins and its port buffers kept through repair (s20), and the top with two-cycle
-configuration paths and M7 straps 2.7 um apart (t26); a clean build of that flow gives
-the same DEF as those runs. Runs t22 to t25 led there, as ``config_paths_and_grid.rst``
+configuration paths, M7 straps 2.7 um apart and a second set of M7 straps between them
+over the slices' west part (t27, ``west_m7.rst``). Run t26, the same top without the
+second set, had the latest whole sign-off run of the top, on the slice of s20, whose
+whole run passed; a clean build of that flow gave the same DEF as those runs. Runs t22 to t25 led there, as ``config_paths_and_grid.rst``
 says. Runs s18 and t19 were the flow of commit b8ade7a, whose layout had the latest
 whole sign-off runs of both levels; t19 is the top's denser M5 and M6 grid on the slice
 of s18. Runs s19 and s20 moved the slice's output port buffers onto their pins and kept

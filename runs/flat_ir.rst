@@ -223,8 +223,8 @@ Most of the top's share is in its M7 straps, which carry the current of the slic
 west part along y to the feed points 40 um apart; the slice's M6 straps take most of
 the rest, and the vias between them little. With M7 twice as conductive the memories
 would pass (1.32% share, 2.37% whole). The next step is therefore more M7 over the
-slices' west part, where no signal of the top is routed on M7 (record "Trial of more
-M7 over the slices' west part" below, when it has run).
+slices' west part, where no signal of the top is routed on M7. Run t27 adds them, and
+the check passes on it (record "More M7 over the slices' west part").
 
 Failing on bad input
 --------------------
