@@ -530,4 +530,5 @@ both levels. ``flow_checks.rst`` records the flow's own
 constraint checks failing on bad inputs, and ``early_signoff.rst`` the sign-off command's
 early verdicts. The pictures ``slice_place.png`` and ``top_place.png`` show the placed
 layouts of s11 and t9, and ``slice_route.png`` and ``top_route.png`` the routed layouts of
-s18 and t19.
+s20 and t27, drawn by ``make -C flow slice-route-picture top-route-picture`` (the top's
+M7 straps are not drawn, so t26 looks the same).
