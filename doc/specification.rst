@@ -349,8 +349,13 @@ address and tag tables draw the most current per area, a second set of M7 straps
 0.416 um wide, lies between those of the first: with the first set alone, the top's
 share of the drop at those memories was 1.9% and 2.1%, most of it in the M7
 straps between the feed points. Memory power is taken as 4 mW for each 64x256, 1 mW for
-each 64x28 and 2.5 mW for each 128x64, which is 48 mW in a slice and 70 mW in
-the top. The top's drop analysis must carry each slice's whole power
+each 64x28 and 2.5 mW for each 128x64, which is 60 mW in a slice of ten
+conditions (48 mW at the planned eight) and 70 mW in the top. The sign-off
+command adds these figures, given to it as ``power.macro_mw``, to the power that
+each memory's Liberty gives at the workload (3.76 mW for a 64x256 or a 64x28,
+7.39 mW for a 128x64), so its drop checks, and the flat drop check that takes its
+instance powers, carry 7.76, 4.76 and 9.89 mW a memory; that difference from
+the requirements stands as an open item. The top's drop analysis must carry each slice's whole power
 (memories, cells and clock), since the slices' current flows through the top's
 M7 straps; the sign-off command takes a hardened block's power from its own
 run.
