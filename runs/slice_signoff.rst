@@ -1,6 +1,33 @@
 Whole sign-off of the slice
 ===========================
 
+Run of commit 9d54476 (s20, undated GDS): SIGNOFF PASS
+-------------------------------------------------------
+
+The flow of commit 9d54476, whose slice is that of commit 0dcc416 and of run s20, was
+built from a clean build folder (the slice to GDS in 7 minutes, the top in 12) and the
+slice run whole with eight jobs, beside the top's flow and a run of ``make test``, in
+36 minutes::
+
+    signoff run signoff/slice.toml -j 8 --record
+
+Every check passed, and the figures it wrote equal those of ``runs/signoff.csv`` to the
+last digit, which an earlier whole run of the same slice (commit 0dcc416) had written::
+
+    SIGNOFF PASS slice-final: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: bench_latency_cycles=14 bench_headers_per_cycle=1 synth_cells=29086 die_area_um2=40245 core_area_um2=39366 cell_area_um2=6531.8 wire_length_um=8.1298e+05 power_mw=195.05 period_ns=0.7407 setup_slack_ns=0.004084 hold_slack_ns=0.008453 timed_endpoints=61872 exceptions=6 excepted_endpoints=0
+
+The slowest checks were sdc, constrained, clocks and exceptions (36 minutes into the
+run), mutants (31), drc (31) and gatesim and ir (25). Among the notes that the log gave
+with the passes: the rtl check's comparison rests on 20,000 random cycles, not on a
+proof, for 113 of 29,145 compare points (the extractor's hash registers); lvs traced
+metal and vias to the cells' pins, as ASAP7 has no LVS deck, and took the memories as
+their LEF pins; drc ran on 85 of the die's 425 windows and set aside 57,988 markers in
+10 rules that stock blocks break too; paths that touch the memories are estimates, as
+their timing views are typical only; one set of RC rules serves SS and FF; six mutants
+were set aside by rule, without proof.
+The top's whole run reads this run's power for each slice.
+
 Run of commit b8ade7a: SIGNOFF PASS
 -----------------------------------
 
