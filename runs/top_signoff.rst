@@ -1,6 +1,126 @@
 Whole sign-off of the top
 =========================
 
+Run of the layout of commit 9d54476 (t27): stopped before its verdict
+---------------------------------------------------------------------
+
+The flow of commit 9d54476 was built from a clean build folder: the slice of run s20
+in 7 minutes and the top of run t27 in 12, with the top's feed points equal to the
+committed ``signoff/top_sources.toml``. The slice's whole run on the same GDS passed
+(``slice_signoff.rst``), and the top's whole run then started::
+
+    signoff run signoff/top.toml -j 10 --record
+
+It was stopped about five hours after it began, with the audit of the func mode's
+constraints still to come. The checks it had judged by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, rebuilt, design, size, structure, equiv, rtl, gatesim, placement,
+       crossings, grid, lvs, parasitics, corners
+     - pass
+   * - bench, coverage, mutants
+     - pass; survivor 94 as before
+   * - drc
+     - pass; the deck ran on 520 of the die's 2,600 windows, and 333,281 markers lie
+       in 16 rules that stock blocks break too
+   * - electrical
+     - pass, 19 of 19 items
+   * - slack
+     - pass, 63 of 63 items
+   * - macros, power, ir, routing, sdc, constrained, exceptions, clocks, levels,
+       goals, record
+     - not judged before the run was stopped
+
+The command audits each mode's constraints at SS in one timing session of one thread,
+one mode after another. Here the shift audit took 93 minutes and the capture audit
+over 100 minutes (on t26: 57, 65 and 64 minutes with func), so a whole run of the top now
+takes about six and a half hours after the slice's run. The checks that come after the
+audits were run apart, on the same layout and build, beside the whole run::
+
+    signoff run signoff/top.toml --only power,ir,routing,levels,goals -j 4 --out ...
+
+::
+
+    PASS  power        4 of 4 items passed, 1403 s
+            note: each arborg_slice counts with the 195.1 mW of its own run
+    PASS  routing      6 of 6 items passed, 4731 s
+    OPEN  ir           0 of 2 items passed, 5611 s
+            fail drop/VDD: 2.1334 % (at most 1.5), 14.9 mV at u_slice0 (88.56, 897.321) [open: tool: ...]
+            fail drop/VSS: 2.2396 % (at most 1.5), 15.7 mV at u_slice0 (88.56, 896.937) [open: tool: ...]
+            note: static, with ideal supplies: VDD at the 3250 points of power.sources; VSS at the 3250 points of power.sources
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR goals        0 of 4 items passed, 0 s
+            error bench_headers_per_cycle: this run measured no figure bench_headers_per_cycle; ...
+    figures: wire_length_um=6.6116e+05 power_mw=1083.1
+    SIGNOFF FAIL top-final (not signed off): 3 passed; failed: goals; open: ir; not run: ...
+
+Power is 1,083.1 mW, with each slice at its own run's 195.1 mW. The goals check
+failed only because this partial run left out the bench, whose figures it computes
+from; the whole run's bench had passed (14 cycles, 1.000 headers a cycle). The
+levels check passed on the slice's run of the same GDS. So on t27, of the 31 checks
+that apply, 20 passed in the whole run, power, routing and levels passed in the partial
+run, ir is open under its pending row, and macros, sdc, constrained, exceptions and
+clocks (the last four come from the audits), goals and record have no answer on this
+layout; on t26, whose constraints are the same, the whole run's log showed all five
+passing.
+
+The command's drop check was run again with this version of the command (1.6d), and
+still draws each slice's whole current at one node near its middle: its figures equal
+those of the earlier partial run of t27 (2.13% on VDD), and the pending row stays a
+'tool:' row. The flat drop check on the powers of this run gives a pass: the top's share at most 1.20% on VDD and 1.34% on VSS, the whole drop at most 1.62% and 2.39%, the same as on the powers of the earlier partial run
+(``flat_ir.rst``).
+
+Run of the layout of commit 0dcc416 (t26): no verdict read
+----------------------------------------------------------
+
+The flow of commit 0dcc416 was rebuilt from the committed files and gave the top of
+run t26 on four slices of run s20, and the slice's whole run on the same GDS (SIGNOFF
+PASS, ``slice_signoff.rst``) was in the build folder when the top's run started::
+
+    signoff run signoff/top.toml -j 10 --record
+
+Its log was read while it ran, up to its last check. Every check but one had passed
+by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result, as the log gave it
+   * - lock, rebuilt, design, size, structure, equiv, rtl, placement, gatesim,
+       crossings, grid, lvs, power, parasitics, macros, corners, exceptions, clocks,
+       constrained
+     - pass
+   * - bench, coverage, mutants
+     - pass; 14 cycles and 1.000 headers a cycle; survivor 94 as before
+   * - slack
+     - pass, 63 of 63 items
+   * - electrical
+     - pass, 19 of 19 items
+   * - sdc
+     - pass, 30 of 30 items
+   * - drc
+     - pass; 322,496 markers in the 16 rules that stock blocks break too
+   * - ir
+     - open under its pending row: 3.166% on VDD and 3.132% on VSS at the node near
+       u_slice0's middle where the command draws the slice's current; 9.76 mV (1.39%)
+       and 10.0 mV (1.43%) at the top's own instances
+   * - routing
+     - running when the log was last read, with the levels, goals and record checks
+       after it
+
+The three audits of the modes' constraints ran one after another: shift took 57
+minutes, func 64 and capture about 65. The machine was replaced while the last check
+ran or after it; the run had written its figures to ``runs/signoff.csv`` (setup
++8.1 ps, hold +11.4 ps, 1,083.35 mW with the slices), but its log and report were lost
+before its verdict line was read, so this run has no recorded verdict. By the lines
+read, it would have ended SIGNOFF OPEN on ir, had routing, levels and goals passed;
+that is not a verdict.
+
 Run of the layout of commit b8ade7a (t19): SIGNOFF FAIL
 -------------------------------------------------------
 

@@ -62,6 +62,10 @@ The top's flow from the floorplan on, with four threads, on the slice of s20:
      - 72.4%
      - 72.4%
 
+A partial sign-off run of t27, ``signoff run signoff/top.toml -j 4 --only
+slack,electrical`` (39 minutes), passed both: slack 63 of 63 items, worst setup +14.2 ps
+and worst hold +12.0 ps (t26's whole run wrote +8.1 ps and +11.4 ps), and electrical 19 of 19.
+
 The other checks of ``make test`` that read the layout (router markers and slack against
 the open items, equivalence of both routed netlists, the early sign-off, the placed
 macros and grid, the floorplan targets, the scan shift and the four-state reset) passed
