@@ -11,8 +11,8 @@ committed ``signoff/top_sources.toml``. The slice's whole run on the same GDS pa
 
     signoff run signoff/top.toml -j 10 --record
 
-It was stopped about five hours after it began, with the audit of the func mode's
-constraints still to come. The checks it had judged by then:
+It was stopped 4 hours 27 minutes after it began, during the audit of the capture
+mode's constraints, with the func mode's audit still to come. The checks it had judged by then:
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +36,9 @@ constraints still to come. The checks it had judged by then:
      - not judged before the run was stopped
 
 The command audits each mode's constraints at SS in one timing session of one thread,
-one mode after another. Here the shift audit took 93 minutes and the capture audit
-over 100 minutes (on t26: 57, 65 and 64 minutes with func), so a whole run of the top now
-takes about six and a half hours after the slice's run. The checks that come after the
+one mode after another. Here the shift audit took 93 minutes, and the capture audit
+had run 83 minutes without ending (on t26: 57, 65 and 64 minutes with func), so a whole run of the top now
+takes over six hours after the slice's run. The checks that come after the
 audits were run apart, on the same layout and build, beside the whole run::
 
     signoff run signoff/top.toml --only power,ir,routing,levels,goals -j 4 --out ...

@@ -22,9 +22,9 @@ The latest sign-off runs are of the layout that the flow of commit 9d54476 build
 from a clean checkout (the RTL of commit a7539c8): the slice of run s20 and the top
 of run t27, in [runs/](runs/README.rst). The slice's whole run passed (SIGNOFF PASS,
 [runs/slice_signoff.rst](runs/slice_signoff.rst)). The top's whole run of this layout,
-in every mode and corner, was stopped after about five hours, before its verdict: 20
-checks had passed, slack, electrical, drc and lvs among them, and the audits of the
-func mode's constraints had not begun. The checks that come after those audits were
+in every mode and corner, was stopped after 4 hours 27 minutes, before its verdict: 20
+checks had passed, slack, electrical, drc and lvs among them, and of the audits of
+the modes' constraints only shift's had ended. The checks that come after those audits were
 run apart on the same build: power, routing and levels pass and ir is open under its
 pending row ([runs/top_signoff.rst](runs/top_signoff.rst)). The last whole run of the
 top with a recorded verdict is that of run t19, which ended SIGNOFF FAIL (same record).
@@ -99,8 +99,8 @@ Open (each sign-off item is a row of [signoff/pending](signoff/pending)):
 
 - No whole run of the top of the committed flow (t27) has reached its verdict. The
   command audits each mode's constraints at SS in one thread, one mode after another,
-  and on t27 the shift audit alone took 93 minutes and the capture audit over 100, so
-  a whole run of the top takes about six and a half hours after the slice's run. The
+  and on t27 the shift audit alone took 93 minutes and the capture audit had run 83
+  without ending, so a whole run of the top takes over six hours after the slice's run. The
   sdc, constrained, exceptions, clocks, macros, goals and record checks have no answer
   on t27 (on t26, with the same constraints, the first five passed).
 - The command's drop check at the top (a 'tool:' row): it draws each slice's whole
