@@ -58,4 +58,12 @@ set cts_max_skew 30
 set hold_margin 10.0
 
 # Routing
-set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+# The top's rows are mostly empty (about 55,000 um2 beside the slices), and filled with the
+# narrow fillers alone they held 2.0 million instances, which made the routed database 628 MB
+# and every timing session of the sign-off wait for the previous one. Decoupling cells fill the
+# wide gaps: they add on-die capacitance on the supplies and cut the instance count.
+set fill_cells {}
+foreach width {x10 x6 x4 x2 x1} {
+    foreach flavour {R L SL} { lappend fill_cells DECAP${width}_ASAP7_75t_$flavour }
+}
+lappend fill_cells FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL

@@ -25,7 +25,7 @@ import re
 import sys
 
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)")
-SKIPPED_MASTERS = ("FILLER", "TAPCELL")
+SKIPPED_MASTERS = ("FILLER", "TAPCELL", "DECAP")
 
 
 def sections(path):

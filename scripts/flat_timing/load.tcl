@@ -17,10 +17,10 @@ foreach netlist $::env(FLAT_NETLISTS) { read_verilog $netlist }
 link_design $::env(FLAT_TOP)
 progress "linked $::env(FLAT_TOP)"
 
-# Fail on any cell that has no timing view, apart from fill and taps
+# Fail on any cell that has no timing view, apart from fill, decoupling cells and taps
 set known {}
 set blind {}
-foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0 && ref_name !~ FILLER* && ref_name !~ TAPCELL*" *] {
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0 && ref_name !~ FILLER* && ref_name !~ TAPCELL* && ref_name !~ DECAP*" *] {
     set reference [get_property $cell ref_name]
     if {![dict exists $known $reference]} {
         dict set known $reference [expr {[get_lib_cells -quiet */$reference] ne ""}]

@@ -99,7 +99,7 @@ foreach {delay check} {max setup min hold} {
     }
 
     # Give the worst slack ending in each level
-    set levels [list $::env(FLAT_TOP) [concat [get_cells -filter "is_hierarchical == 0 && ref_name !~ FILLER* && ref_name !~ TAPCELL*" *] [all_outputs]]]
+    set levels [list $::env(FLAT_TOP) [concat [get_cells -filter "is_hierarchical == 0 && ref_name !~ FILLER* && ref_name !~ TAPCELL* && ref_name !~ DECAP*" *] [all_outputs]]]
     foreach {instance spef} $::env(FLAT_INSTANCE_SPEFS) { lappend levels $instance [get_cells $instance/*] }
     foreach {level cells} $levels {
         set paths [find_timing_paths -path_delay $delay -to $cells -group_path_count 1 -endpoint_path_count 1]
