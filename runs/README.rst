@@ -508,11 +508,25 @@ the router's marker count on the filled layout. The top's trial routes are in
      - 0
      - 177,875
      - ``west_m7.rst``
+   * - t28
+     - top
+     - final
+     - 22.4
+     - 0
+     - 12.4
+     - 0
+     - 0
+     - 177,875
+     - ``top_signoff.rst``
 
-Runs s20 and t27 are the flow as committed: the slice with its output port buffers on
+Runs s20 and t28 are the flow as committed: the slice with its output port buffers on
 their pins and its port buffers kept through repair (s20), and the top with two-cycle
-configuration paths, M7 straps 2.7 um apart and a second set of M7 straps between them
-over the slices' west part (t27, ``west_m7.rst``). Run t26, the same top without the
+configuration paths, M7 straps 2.7 um apart, a second set of M7 straps between them over
+the slices' west part (t27, ``west_m7.rst``), and its rows filled with decoupling cells
+before the narrow fillers (t28), which cut the fill from 2.12 million instances to 257,744
+and gave the top's first whole sign-off run that reached its verdict in under six hours
+(SIGNOFF OPEN, the drop check's 'tool:' row alone, ``top_signoff.rst``). Run t27 is the
+same top with narrow fillers only. Run t26, the same top without the
 second set, had the latest whole sign-off run of the top, on the slice of s20, whose
 whole run passed; a clean build of that flow gave the same DEF as those runs. Runs t22 to t25 led there, as ``config_paths_and_grid.rst``
 says. Runs s18 and t19 were the flow of commit b8ade7a, whose layout had the latest
@@ -530,5 +544,5 @@ both levels. ``flow_checks.rst`` records the flow's own
 constraint checks failing on bad inputs, and ``early_signoff.rst`` the sign-off command's
 early verdicts. The pictures ``slice_place.png`` and ``top_place.png`` show the placed
 layouts of s11 and t9, and ``slice_route.png`` and ``top_route.png`` the routed layouts of
-s20 and t27, drawn by ``make -C flow slice-route-picture top-route-picture`` (the top's
-M7 straps are not drawn, so t26 looks the same).
+s20 and t28, drawn by ``make -C flow slice-route-picture top-route-picture`` (the top's
+M7 straps and fill are not drawn, so t26 and t27 look the same).

@@ -1,6 +1,100 @@
 Whole sign-off of the top
 =========================
 
+Run of the layout of commit 45ee884 (t28): SIGNOFF OPEN, the drop check's 'tool:' row
+-------------------------------------------------------------------------------------
+
+The layout of t27 held 2.12 million filler instances in the top's mostly empty rows beside
+the slices, and its routed database was 628 MB. The command sizes the memory that each of
+its timing sessions needs from the database, and at that size it let only one session run
+at a time: the three audits of the modes' constraints, one thread each, ran one after
+another, and a whole run of the top took more than six hours. Commit 45ee884 fills the
+top's rows with the kit's decoupling cells first (``DECAPx10`` down to ``DECAPx1``) and
+with ``FILLER`` cells in the gaps left: 257,744 fill instances and a 192 MB database. The
+flow of that commit rebuilt only the top's stages (the slice's inputs are unchanged, so its
+layout is that of s20, whose whole run passed, ``slice_signoff.rst``); the top of run t28
+has the timing, cell count and SLVT share of t27 (slow setup WNS 22.43 ps, hold 29.01 ps in
+the flow, 62,700 instances counted by the flow with taps, SLVT 12.2%), no router marker, and
+feed points equal to the committed ``signoff/top_sources.toml``. The whole run::
+
+    signoff run signoff/top.toml -j 8
+
+ran for 2 hours 1 minute, with up to seven timing sessions side by side and the three
+audits together (about 95 minutes each). Its lines, without the notes that earlier runs
+also gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  bench        13 of 13 items passed, 87 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 165 s
+    PASS  crossings    9 of 9 items passed, 229 s
+    PASS  equiv        6 of 6 items passed, 234 s
+    PASS  grid         7 of 7 items passed, 549 s
+    PASS  rtl          6 of 6 items passed, 694 s
+    PASS  parasitics   3 of 3 items passed, 877 s
+    PASS  electrical   19 of 19 items passed, 881 s
+    PASS  slack        63 of 63 items passed, 890 s
+    PASS  corners      14 of 14 items passed, 892 s
+    PASS  placement    4 of 4 items passed, 895 s
+    PASS  macros       11 of 11 items passed, 1149 s
+    PASS  power        4 of 4 items passed, 1204 s
+    PASS  gatesim      18 of 18 items passed, 1354 s
+    PASS  lvs          7 of 7 items passed, 1539 s
+    PASS  routing      6 of 6 items passed, 3018 s
+    OPEN  ir           0 of 2 items passed, 3185 s
+            fail drop/VDD: 2.1334 % (at most 1.5), 14.9 mV at u_slice0 (88.56, 897.321) [open: tool: ...]
+            fail drop/VSS: 2.2396 % (at most 1.5), 15.7 mV at u_slice0 (88.56, 896.937) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 4259 s
+            note: survivor 94 (control): rtl/top/arborg_stats.sv:118: u_host_regs.snap_request[0] stuck at 1 ...
+    PASS  clocks       24 of 24 items passed, 6952 s
+    PASS  exceptions   3 of 3 items passed, 6952 s
+    PASS  constrained  26 of 26 items passed, 6953 s
+            note: timed by set_max_delay alone, with no port budget: rst_core_n
+    PASS  sdc          30 of 30 items passed, 6962 s
+    PASS  drc          3 of 3 items passed, 7238 s
+            note: the deck ran on 520 of the die's 2600 windows; --seed draws others
+            note: 333281 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    figures: bench_latency_cycles=14 bench_headers_per_cycle=1 synth_cells=35974 die_area_um2=2.4846e+05
+      core_area_um2=2.4571e+05 cell_area_um2=8249.3 wire_length_um=6.6116e+05 power_mw=1083.1 period_ns=0.7407
+      setup_slack_ns=0.014248 hold_slack_ns=0.012048 timed_endpoints=78759 exceptions=35 excepted_endpoints=1226
+      max_delays_ns=13.241 multicycles=28 headers_per_ns=1.3501 latency_spread_cycles=0
+    SIGNOFF OPEN top-final (not signed off): 30 passed; open: ir; not applicable: frozen, antenna, faults
+
+Every check that applies passed but the command's drop check, which is open under its
+'tool:' row in ``signoff/pending`` with the figures of t27 to the last digit (2.13% on VDD
+and 2.24% on VSS at the node near u_slice0's middle where the command draws the slice's
+whole current). The worst setup slack is +14.2 ps (func, SS, ``hdr2_data[974]`` into
+u_slice2), the worst hold slack +12.0 ps (FF, a scan path in u_stats3), power 1,083.1 mW.
+The record check compared the 20 figures with ``runs/signoff.csv``, which holds those of
+t26, and all lie within 2%; the run was made without ``--record``, so the file was not
+rewritten. The exceptions check's note lists the multicycle paths that need the project's
+proof or assertion; those of the configuration bus and the read data are checked
+in every bench run by assertions in ``arborg_host_regs``. Those of the scan ports stand in
+mode func only, where ``scan_en`` is held at 0 and the ports reach nothing but scan inputs
+of flops that then ignore them; the shift and capture modes have no multicycle path and time
+the same ports at the tester's 10 ns clocks. No assertion or proof was written for the scan
+ports' multicycles beyond that reading of the constraints (``top_scan_ports.rst``).
+
+The project's own scripts on the same layout: flat timing passes in every mode at SS and FF
+(worst setup +3.56 ps, the same path as on t27), the clock measurement gives 458 ps of
+insertion and 39 ps of skew at SS, the SLVT shares are 17.47% (slice), 12.15% (top) and
+16.01% (all), the utilizations 61.0% and 72.4% (fill and decoupling cells left out), the
+channels 9.96 to 10.24 um, and every scan chain of both levels shifts and no control output
+is unknown after reset. These are the figures of t27. The flat drop check on the powers of
+this whole run passes with the figures of t27: the top's share at most 1.20% on VDD and
+1.34% on VSS, the whole drop at most 1.62% and 2.39% (the decoupling cells draw no current
+in it, as the fillers draw none).
+
+
 Run of the layout of commit 9d54476 (t27): stopped before its verdict
 ---------------------------------------------------------------------
 

@@ -18,24 +18,20 @@ channel, and results leave on the east edge. The routed top is in
 
 ## Targets and results
 
-The latest sign-off runs are of the layout that the flow of commit 9d54476 builds
+The latest sign-off runs are of the layout that the flow of commit 45ee884 builds
 from a clean checkout (the RTL of commit a7539c8): the slice of run s20 and the top
-of run t27, in [runs/](runs/README.rst). The slice's whole run passed (SIGNOFF PASS,
-[runs/slice_signoff.rst](runs/slice_signoff.rst)). The top's whole run of this layout,
-in every mode and corner, was stopped after 4 hours 27 minutes, before its verdict: 20
-checks had passed, slack, electrical, drc and lvs among them, and of the audits of
-the modes' constraints only shift's had ended. The checks that come after those audits were
-run apart on the same build: power, routing and levels pass and ir is open under its
-pending row ([runs/top_signoff.rst](runs/top_signoff.rst)). The last whole run of the
-top with a recorded verdict is that of run t19, which ended SIGNOFF FAIL (same record).
-The flat timing, clock and threshold figures are those of `make test` on a clean
-clone of commit 9d54476; the flat drop figures are those of `make flat-ir` on the
-powers of the runs above. Later commits change records, this file and
-`signoff/pending` only.
+of run t28, in [runs/](runs/README.rst). The slice's whole run passed (SIGNOFF PASS,
+[runs/slice_signoff.rst](runs/slice_signoff.rst)). The top's whole run, in every mode
+and corner, ended SIGNOFF OPEN after 2 hours 1 minute: 30 checks passed and the drop
+check alone is open, under its 'tool:' row in `signoff/pending`
+([runs/top_signoff.rst](runs/top_signoff.rst)). The flat timing, clock, threshold,
+scan and reset figures are those of the project's scripts on the same build; the flat
+drop figures are those of `make flat-ir` on the powers of the top's whole run. Later
+commits change records, this file and `signoff/pending` only.
 
-| Target | Limit | Slice (s20), whole run | Top (t27) | Source |
+| Target | Limit | Slice (s20), whole run | Top (t28), whole run | Source |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS | 740.7 ps | +4.1 ps | pass, 63 of 63 items (whole run); worst +14.2 ps in a partial run of the same layout | sign-off `slack` |
+| Core clock, setup at SS | 740.7 ps | +4.1 ps | +14.2 ps | sign-off `slack` |
 | Hold, worst of SS, TT and FF | 0 ps | +8.5 ps | +12.0 ps (FF) | sign-off `slack` |
 | Flat timing, every mode, SS and FF | 0 ps | | setup +3.56 ps, hold +10.25 ps | `make flat-timing` |
 | Router overflow and DRC markers | 0 | 0, 0 | 0, 0 | flow |
@@ -43,9 +39,9 @@ powers of the runs above. Later commits change records, this file and
 | Clock insertion, top pin to any flop, SS | at most 650 ps | | 458 ps | `make measure` |
 | Clock skew, SS | at most 120 ps | | 39 ps | `make measure` |
 | SLVT share | at most 28% | 17.5% | 12.2% (16.0% in all) | `make measure` |
-| Port budgets (headers 45%, results 40%, AHB 40%) | sign-off `sdc` | pass | no answer (whole run stopped); pass on t26 in its whole run's log | sign-off `sdc` |
+| Port budgets (headers 45%, results 40%, AHB 40%) | sign-off `sdc` | pass | pass | sign-off `sdc` |
 | Slew, capacitance and fanout | Liberty and SDC | pass | pass | sign-off `electrical` |
-| Static IR drop, each level, the command's model | 1.5% | 0.79% VDD, 1.04% VSS | open (tool): 2.13% VDD, 2.24% VSS at the node where each slice's current is drawn; 0.99% and 1.05% at the top's own instances (earlier partial run) | sign-off `ir` |
+| Static IR drop, each level, the command's model | 1.5% | 0.79% VDD, 1.04% VSS | open (tool): 2.13% VDD, 2.24% VSS at the node where each slice's current is drawn; 0.99% and 1.05% at the top's own instances (partial run of t27) | sign-off `ir` |
 | Static IR drop, flat, every cell drawing its own current | 3% whole, 1.5% the top's share | | pass: share at most 1.20% VDD, 1.34% VSS; whole at most 1.62% and 2.39% | `make flat-ir` |
 | Power at the workload | | 195.1 mW | 1,083.1 mW with the slices at 195.1 mW each | sign-off `power` |
 | Latency, header pins to result pins | at most 16, identical | 14 | 14 in every run | bench, `FIGURE latency_cycles` |
@@ -63,7 +59,9 @@ After it, an RTL change needs a reason from a sign-off report, a review
 finding or a failing test, named in its commit. One has been made since: the
 two-cycle configuration paths, for the setup misses of runs t21 and t22.
 
-The design is not signed off: the top has had no whole run that ended SIGNOFF PASS.
+The design is not signed off: the top's whole run of the committed flow ends SIGNOFF
+OPEN, with the command's drop check open under a 'tool:' row and every other check
+passed.
 
 Closed:
 
@@ -80,32 +78,29 @@ Closed:
 - The slice's whole sign-off passes every check in every mode and corner on the
   slice of the committed flow (s20, SIGNOFF PASS, recorded in
   [runs/signoff.csv](runs/signoff.csv) and [runs/slice_signoff.rst](runs/slice_signoff.rst)).
-- The top has had whole sign-off runs in every mode: on the layout of run t19, which
-  ended SIGNOFF FAIL, with every failed item since mended or listed; on that of run
-  t26, which ran to its end, but whose verdict line was lost with its log; and on that
-  of the committed flow (t27), stopped before its verdict, whose remaining checks but
-  the constraint audits were run apart
-  ([runs/top_signoff.rst](runs/top_signoff.rst)).
+- The top's whole sign-off run in every mode, on the layout of the committed flow
+  (t28), ended SIGNOFF OPEN: 30 checks passed, among them slack, electrical, sdc,
+  constrained, exceptions, clocks, drc, lvs, routing, power and goals, and the drop
+  check is open under its 'tool:' row. Its rows are filled with decoupling cells, which
+  cut the fill from 2.12 million instances to 257,744 and let the command run its timing
+  sessions side by side: the run took 2 hours 1 minute where that of t27, with narrow
+  fillers only, was stopped after 4 hours 27 minutes. Earlier whole runs of the top
+  (t19, SIGNOFF FAIL; t26, no verdict read) are recorded in
+  [runs/top_signoff.rst](runs/top_signoff.rst).
 - Flat timing across both levels passes in every mode at SS and FF, and the
-  clock, SLVT and channel targets are met, on t26 and on t27. Every scan chain of
+  clock, SLVT and channel targets are met, on t27 and on t28. Every scan chain of
   both levels shifts in simulation, and no control output is unknown after reset
   in a four-state simulation of either level
   ([runs/scan_shift.rst](runs/scan_shift.rst), [runs/four_state.rst](runs/four_state.rst)).
 - The flat drop check, with every cell of both levels drawing its own current and
-  each memory along its rails, passes on t27 ([runs/west_m7.rst](runs/west_m7.rst),
+  each memory along its rails, passes on t27 and on the powers of t28's whole run ([runs/west_m7.rst](runs/west_m7.rst),
   [runs/flat_ir.rst](runs/flat_ir.rst)).
 
 Open (each sign-off item is a row of [signoff/pending](signoff/pending)):
 
-- No whole run of the top of the committed flow (t27) has reached its verdict. The
-  command audits each mode's constraints at SS in one thread, one mode after another,
-  and on t27 the shift audit alone took 93 minutes and the capture audit had run 83
-  without ending, so a whole run of the top takes over six hours after the slice's run. The
-  sdc, constrained, exceptions, clocks, macros, goals and record checks have no answer
-  on t27 (on t26, with the same constraints, the first five passed).
 - The command's drop check at the top (a 'tool:' row): it draws each slice's whole
   195.1 mW at one node near the slice's middle and reads its worst figure there
-  (2.13% on VDD and 2.24% on VSS on t27, the same with the command's version 1.6d),
+  (2.13% on VDD and 2.24% on VSS on t27 and on t28, with the command's version 1.6d),
   while the top's own instances read at most 0.99% and 1.05%. The flat drop check
   stands in for it and passes.
 - The memory power of the drop checks: the locked limits give each memory's power
@@ -115,6 +110,11 @@ Open (each sign-off item is a row of [signoff/pending](signoff/pending)):
 - The AHB bridge and host registers are placed near the middle of the strip,
   not at its north end as planned: the bridge and the four configuration stages
   pull them apart, and no place serves both in single cycles (run t24).
+- The multicycle paths of the scan ports in mode func stand on a reading of the
+  constraints (the ports reach only scan inputs, which flops ignore with `scan_en`
+  held at 0 in that mode); no assertion or proof checks them.
+- The decoupling cells that fill the top's rows have no Liberty view, so their leakage
+  is in no power figure. The slice is still filled with narrow fillers only.
 - One mutant of the top (a clear bit captured in every cycle) survives. By
   reading of the RTL it changes no output, but the sign-off command's proof did
   not finish, and no test can catch it.
@@ -136,12 +136,12 @@ four-state reset, and times the routed slice, both levels flat, and the clock
 tree. `make signoff` builds both levels, runs the whole sign-off of the slice
 and then of the top, and then the project's own scripts
 (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and last the flat drop
-check. From a clean clone of commit 9d54476, with an empty home folder, `make test`
-ran on a 15-core machine beside the slice's and the top's whole sign-off runs: every
-step through the four-state reset passed in 50 minutes; the timing step's first
-sign-off session was stopped by the 16 GB memory limit set on that trial, and the
-step passed when run again in the same clone with 22 GB (6 minutes). The later
-commits change records, this file and `signoff/pending` only.
+check. From a clean clone of commit 45ee884, with an empty home folder, `make test`
+ran on a 15-core machine at the lowest priority beside the top's whole sign-off run:
+every step through the four-state reset passed in 53 minutes; the timing step's first
+sign-off session was stopped by the 16 GB memory limit set on that trial, and the step
+passed when run again in the same clone with 24 GB (10 minutes). The later commits
+change records, this file and `signoff/pending` only.
 
 You need the installed sign-off command `signoff`, OpenROAD, Verilator and
 the tools listed in [tools/README.rst](tools/README.rst), which also says
