@@ -15,7 +15,9 @@ flow of that commit rebuilt only the top's stages (the slice's inputs are unchan
 layout is that of s20, whose whole run passed, ``slice_signoff.rst``); the top of run t28
 has the timing, cell count and SLVT share of t27 (slow setup WNS 22.43 ps, hold 29.01 ps in
 the flow, 62,700 instances counted by the flow with taps, SLVT 12.2%), no router marker, and
-feed points equal to the committed ``signoff/top_sources.toml``. The whole run::
+feed points equal to the committed ``signoff/top_sources.toml``. The CI trial on a clean
+clone of commit 45ee884 built both levels to the same ``final.def`` and ``final.gds``, byte
+for byte, as this build folder. The whole run::
 
     signoff run signoff/top.toml -j 8
 

@@ -140,7 +140,8 @@ check. From a clean clone of commit 45ee884, with an empty home folder, `make te
 ran on a 15-core machine at the lowest priority beside the top's whole sign-off run:
 every step through the four-state reset passed in 53 minutes; the timing step's first
 sign-off session was stopped by the 16 GB memory limit set on that trial, and the step
-passed when run again in the same clone with 24 GB (10 minutes). The later commits
+passed when run again in the same clone with 24 GB (10 minutes). That clone built both
+levels to the same DEF and GDS, byte for byte, as the build of the sign-off runs. The later commits
 change records, this file and `signoff/pending` only.
 
 You need the installed sign-off command `signoff`, OpenROAD, Verilator and
