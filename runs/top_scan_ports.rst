@@ -45,3 +45,30 @@ serves the fabric flops' own chain.
 
 Whether the multicycle paths are true rests on the tester's shift rate. The chain
 shift itself is not simulated here.
+
+Why the functional mode's scan multicycles are safe
+---------------------------------------------------
+
+The sign-off command's exceptions check asks the project for a proof or an assertion of
+each multicycle path inside one clock. For the four multicycle exceptions of the scan
+ports in ``constraints/top_func.sdc`` the argument rests on proofs that already run, and
+on the interface document:
+
+* In mode func, ``scan_en`` and ``scan_mode`` are held at 0 by case analysis.
+* The RTL reads no ``scan_in`` bit: the top passes bits 63:0 to the slices' ``scan_in``
+  ports and leaves bits 79:64 unread, and the slice leaves its ``scan_in`` unread and ties
+  its ``scan_out`` to 0. The chains exist only in the routed netlists.
+* The routed netlist of each level is proved equal to its RTL with ``scan_en`` and
+  ``scan_mode`` held at 0 and every other input free, on every output but ``scan_out``,
+  and at the top on every pin of the slices, which are compared as boxes (``make equiv``
+  in CI, and the sign-off command's ``equiv`` and ``rtl`` checks in the whole runs). So
+  with ``scan_en`` at 0 no value or change of value on a ``scan_in`` bit reaches any
+  output, slice pin or slice output other than ``scan_out``: the paths from ``scan_in``
+  carry no function in that mode, and any cycle count given them is safe.
+* The interface document (Arborg-PCL interface, Top ports, ``scan_in``, ``scan_out``) says that in functional mode
+  ``scan_out`` carries no function and is to be left unconnected or ignored, so the
+  paths to ``scan_out`` in mode func are not sampled by any user.
+
+Modes shift and capture have no multicycle path and time the same ports at the tester's
+10 ns clocks. What this argument does not cover is a board that uses ``scan_out`` in
+functional mode against the interface document; no assertion checks that.

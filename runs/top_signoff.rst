@@ -81,10 +81,10 @@ t26, and all lie within 2%; the run was made without ``--record``, so the file w
 rewritten. The exceptions check's note lists the multicycle paths that need the project's
 proof or assertion; those of the configuration bus and the read data are checked
 in every bench run by assertions in ``arborg_host_regs``. Those of the scan ports stand in
-mode func only, where ``scan_en`` is held at 0 and the ports reach nothing but scan inputs
-of flops that then ignore them; the shift and capture modes have no multicycle path and time
-the same ports at the tester's 10 ns clocks. No assertion or proof was written for the scan
-ports' multicycles beyond that reading of the constraints (``top_scan_ports.rst``).
+mode func only, where ``scan_en`` is held at 0; the equivalence proofs of both levels with
+``scan_en`` at 0, against RTL that reads no ``scan_in``, show that those paths carry no
+function there (``top_scan_ports.rst``, "Why the functional mode's scan multicycles are
+safe"). The shift and capture modes have no multicycle path.
 
 The project's own scripts on the same layout: flat timing passes in every mode at SS and FF
 (worst setup +3.56 ps, the same path as on t27), the clock measurement gives 458 ps of

@@ -92,6 +92,12 @@ Closed:
   both levels shifts in simulation, and no control output is unknown after reset
   in a four-state simulation of either level
   ([runs/scan_shift.rst](runs/scan_shift.rst), [runs/four_state.rst](runs/four_state.rst)).
+- The multicycle paths of the scan ports in mode func are safe by the equivalence
+  proofs: the RTL reads no `scan_in` bit, and each routed netlist is proved equal to it
+  with `scan_en` held at 0, so those paths carry no function in that mode; `scan_out`
+  carries none there by the interface document
+  ([runs/top_scan_ports.rst](runs/top_scan_ports.rst)). Those of the configuration bus
+  have assertions in the RTL that every bench run checks.
 - The flat drop check, with every cell of both levels drawing its own current and
   each memory along its rails, passes on t27 and on the powers of t28's whole run ([runs/west_m7.rst](runs/west_m7.rst),
   [runs/flat_ir.rst](runs/flat_ir.rst)).
@@ -110,9 +116,6 @@ Open (each sign-off item is a row of [signoff/pending](signoff/pending)):
 - The AHB bridge and host registers are placed near the middle of the strip,
   not at its north end as planned: the bridge and the four configuration stages
   pull them apart, and no place serves both in single cycles (run t24).
-- The multicycle paths of the scan ports in mode func stand on a reading of the
-  constraints (the ports reach only scan inputs, which flops ignore with `scan_en`
-  held at 0 in that mode); no assertion or proof checks them.
 - The decoupling cells that fill the top's rows have no Liberty view, so their leakage
   is in no power figure. The slice is still filled with narrow fillers only.
 - One mutant of the top (a clear bit captured in every cycle) survives. By
