@@ -14,7 +14,7 @@ with ``FILLER`` cells in the gaps left: 257,744 fill instances and a 192 MB data
 flow of that commit rebuilt only the top's stages (the slice's inputs are unchanged, so its
 layout is that of s20, whose whole run passed, ``slice_signoff.rst``); the top of run t28
 has the timing, cell count and SLVT share of t27 (slow setup WNS 22.43 ps, hold 29.01 ps in
-the flow, 62,700 instances counted by the flow with taps, SLVT 12.2%), no router marker, and
+the flow, 62,700 cells counted by the flow, SLVT 12.2%), no router marker, and
 feed points equal to the committed ``signoff/top_sources.toml``. The CI trial on a clean
 clone of commit 45ee884 built both levels to the same ``final.def`` and ``final.gds``, byte
 for byte, as this build folder. The whole run::
