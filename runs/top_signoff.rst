@@ -13,8 +13,9 @@ top's rows with the kit's decoupling cells first (``DECAPx10`` down to ``DECAPx1
 with ``FILLER`` cells in the gaps left: 257,744 fill instances and a 192 MB database. The
 flow of that commit rebuilt only the top's stages (the slice's inputs are unchanged, so its
 layout is that of s20, whose whole run passed, ``slice_signoff.rst``); the top of run t28
-has the timing, cell count and SLVT share of t27 (slow setup WNS 22.43 ps, hold 29.01 ps in
-the flow, 62,700 cells counted by the flow, SLVT 12.2%), no router marker, and
+has the cell count and SLVT share of t27 (62,700 cells counted by the flow, SLVT 12.2%) and
+nearly its timing in the flow (slow setup WNS 22.43 ps against 22.52, slow hold 29.01 ps
+against 28.99, fast hold 12.40 ps against 12.38), no router marker, and
 feed points equal to the committed ``signoff/top_sources.toml``. The CI trial on a clean
 clone of commit 45ee884 built both levels to the same ``final.def`` and ``final.gds``, byte
 for byte, as this build folder. The whole run::
