@@ -79,7 +79,18 @@ whole current). The worst setup slack is +14.2 ps (func, SS, ``hdr2_data[974]`` 
 u_slice2), the worst hold slack +12.0 ps (FF, a scan path in u_stats3), power 1,083.1 mW.
 The record check compared the 20 figures with ``runs/signoff.csv``, which holds those of
 t26, and all lie within 2%; the run was made without ``--record``, so the file was not
-rewritten. The exceptions check's note lists the multicycle paths that need the project's
+rewritten. A second whole run of the same build, from commit a626cd9 (records only since
+45ee884), was made with ``--record`` to write this layout's figures there::
+
+    signoff run signoff/top.toml -j 8 --record
+
+It ran for 2 hours 7 minutes and gave the same lines and figures: 29 checks passed, the drop
+check open under its 'tool:' row with the same figures, and the record check not applicable
+because it wrote the 18 figures of the top's rows of ``runs/signoff.csv``, which the command
+generates::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN top-final (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record The exceptions check's note lists the multicycle paths that need the project's
 proof or assertion; those of the configuration bus and the read data are checked
 in every bench run by assertions in ``arborg_host_regs``. Those of the scan ports stand in
 mode func only, where ``scan_en`` is held at 0; the equivalence proofs of both levels with

@@ -79,7 +79,8 @@ Closed:
   slice of the committed flow (s20, SIGNOFF PASS, recorded in
   [runs/signoff.csv](runs/signoff.csv) and [runs/slice_signoff.rst](runs/slice_signoff.rst)).
 - The top's whole sign-off run in every mode, on the layout of the committed flow
-  (t28), ended SIGNOFF OPEN: 30 checks passed, among them slack, electrical, sdc,
+  (t28), ended SIGNOFF OPEN twice, the second run writing the top's rows of
+  [runs/signoff.csv](runs/signoff.csv): 30 checks passed, among them slack, electrical, sdc,
   constrained, exceptions, clocks, drc, lvs, routing, power and goals, and the drop
   check is open under its 'tool:' row. Its rows are filled with decoupling cells, which
   cut the fill from 2.12 million instances to 257,744 and let the command run its timing
