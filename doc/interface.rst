@@ -42,7 +42,8 @@ Reset of the core domain alone
   settings). The memories keep their contents, but every address-table word is
   cleared and every statistics record is zeroed during initialization (below),
   so no old entry or count is visible afterwards. Headers in flight are lost,
-  and the result pins are low while ``rst_core_n`` is low. The fabric half of
+  and the result pins are low from the first rising edge of ``clk_core`` after
+  ``rst_core_n`` falls. The fabric half of
   the bridge keeps working and answers every access with ERROR until the core
   domain is out of reset.
 
