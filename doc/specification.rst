@@ -429,11 +429,11 @@ Integration
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8c5502a, the last commit that changes ``rtl/``. The
-whole sign-off runs of both levels were made on that RTL. After the freeze, an
-RTL change needs a reason from a sign-off report, a review finding or a failing
-test, and the commit that makes it names that reason. Constraints, the flow and
-the tests can still change.
+RTL freeze was declared at commit 8c5502a. Commit a7539c8, the last commit that
+changes ``rtl/``, is the RTL of the whole sign-off runs of both levels. After the
+freeze, an RTL change needs a reason from a sign-off report, a review finding or
+a failing test, and the commit that makes it names that reason. Constraints, the
+flow and the tests can still change.
 
 Changes after the freeze:
 
