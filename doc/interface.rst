@@ -58,11 +58,12 @@ Initialization after the core reset
   Count the rising edges of ``clk_core`` after ``rst_core_n`` rises, the first
   being edge 1. Headers sampled at edges 1 to 131 are dropped: they leave at the
   fixed latency with ``res{p}_valid`` low. The first header that is accepted is
-  the one sampled at edge 132. In the same window each slice clears its 64
-  address-table words and the statistics engine zeroes all 128 records of every
-  port. Until that is done the top's ``STATUS.ready`` bit reads 0, each slice's
-  ``STATUS.busy`` and ``STATUS.init`` bits read 1, and a snapshot request is
-  refused with ERROR.
+  the one sampled at edge 132. In the same window the statistics engine zeroes
+  all 128 records of every port, and each slice clears its 64 address-table
+  words, one at each edge from edge 4 to edge 67. A slice's ``STATUS.busy`` and
+  ``STATUS.init`` bits read 1 until then, and it takes commands sampled from edge
+  68 on. The top's ``STATUS.ready`` bit reads 0, and a snapshot request is
+  refused with ERROR, until the records are zeroed too.
 
 Top ports
 ---------
