@@ -43,9 +43,10 @@ Reset of the core domain alone
   cleared and every statistics record is zeroed during initialization (below),
   so no old entry or count is visible afterwards. Headers in flight are lost,
   and the result pins are low from the first rising edge of ``clk_core`` after
-  ``rst_core_n`` falls. The fabric half of
-  the bridge keeps working and answers every access with ERROR until the core
-  domain is out of reset.
+  ``rst_core_n`` falls. The fabric half of the bridge keeps working and answers
+  every access with ERROR until the core domain is out of reset. An access whose
+  address phase is sampled at one of the first three rising edges of ``clk_fab``
+  after ``rst_core_n`` rises can still get ERROR, and then changes nothing.
 
 Reset of the fabric domain alone
   Only the fabric half of the AHB bridge is reset. Tables, statistics and core
@@ -598,7 +599,8 @@ Responses
   then OKAY, or ERROR in the two-cycle form of AHB-Lite. Do not rely on the
   number of wait states. These transfers get ERROR and change nothing:
 
-  * any transfer while the core domain is in reset,
+  * any transfer during a core reset or just after it (see Reset of the core
+    domain alone),
   * ``ahb_hsize`` other than 2 (word), or ``ahb_haddr[1:0]`` not 0,
   * an address that no register occupies, including unlisted slice offsets,
   * a refused snapshot request (above).
