@@ -381,7 +381,9 @@ Slice registers
 
 The slice's registers are reached through ``cfg_*``, and from the host at
 ``0x000 + 0x100 x p`` (see the host map). An address that is not listed gives
-``cfg_error`` (ERROR on AHB). A write to a read-only register is ignored.
+``cfg_error`` (ERROR on AHB). A write to a read-only register gives no
+``cfg_error`` (OKAY on AHB) and is ignored. Bits that a register does not list
+read 0, and writing them has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -592,6 +594,9 @@ The host reaches every register through AHB-Lite. The block decodes
      - RO
      - 0
      - Snapshot word ``k``, 0 to 13.
+
+A write to a read-only register gets OKAY and is ignored. Bits that a register
+does not list read 0, and writing them has no effect.
 
 Responses
   IDLE and BUSY transfers get a zero-wait OKAY. Every other transfer is answered
