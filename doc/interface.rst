@@ -188,7 +188,8 @@ The slice is the hardened block ``arborg_slice``, placed once per port.
      - 32
      - out
      - Read data of the last access, registered at the edge that sampled it and
-       held until the next access. 0 after a write.
+       held until the next access. 0 after a write or an access that gives
+       ``cfg_error``.
    * - ``cfg_error``
      - 1
      - out
@@ -398,24 +399,27 @@ read 0, and writing them has no effect.
      - RW
      - 0
      - Staging data, 256 bits. ``DATA0`` holds bits 31:0 of the table word.
-       A read-back command overwrites it with the word read.
+       A read-back command overwrites it with the word read, zero above the
+       word's width.
    * - 0x20
      - ``CMD``
      - RW
      - 0
      - Writing with bit 31 set starts a command. Bit 30: 1 reads the word into
        ``DATA``, 0 writes ``DATA`` to it. Bits 19:16: condition. Bits 9:8: table
-       (0 address, 1 vector, 2 tag; 3 is ignored and completes at once).
-       Bits 5:0: word address. Reads give the last command with bit 31 clear.
+       (0 address, 1 vector, 2 tag, 3 none). Bits 5:0: word address. A taken
+       command with table 3 does nothing and completes at once. A read returns
+       bits 30, 19:16, 9:8 and 5:0 of the last write that was not refused. A
+       write without bit 31 starts nothing, but is kept for that read.
    * - 0x24
      - ``STATUS``
      - RO
      - 
      - Bit 0 ``busy``: a command or the initialization is in progress.
        Bit 1 ``init``: the address tables are being cleared after reset.
-       Bit 2 ``refused``: the last command was written while busy, or named a
-       condition that the slice does not have, and was dropped. It clears when a
-       command is taken.
+       Bit 2 ``refused``: a write to ``CMD`` came while busy, or started a
+       command naming a condition that the slice does not have, and was dropped.
+       It clears when a command is taken.
    * - 0x28
      - ``PARAM``
      - RO
@@ -425,7 +429,8 @@ read 0, and writing them has no effect.
      - ``WILD[c][w]``
      - RW
      - 0
-     - Wildcard vector of condition ``c``, bits ``32w+31:32w``, ``w`` from 0 to 3.
+     - Wildcard vector of condition ``c``, bits ``32w+31:32w``, ``c`` from 0 to
+       ``NUM_CONDITIONS - 1`` and ``w`` from 0 to 3.
 
 Only the bits of a table word's width are written. A table write or read-back
 waits for the first cycle in which no valid header reads that memory, and is
