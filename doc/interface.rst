@@ -442,7 +442,8 @@ Ordering
   A table write takes effect between two headers: a header that reads the word
   before the write sees the old word and one after sees the new. Which header is
   the first to see it is free. A wildcard write likewise takes effect between two
-  headers. A write to ``DATA`` while a command is busy changes what a pending
+  headers, and every header sampled after the write (at the top, after its OKAY)
+  sees it. A write to ``DATA`` while a command is busy changes what a pending
   write command stores, so do not write ``DATA`` until ``busy`` clears.
 
 Statistics
@@ -518,14 +519,19 @@ One update, with the old field values of the record:
 Back-to-back hits on one rule, and any mix of rules, all count: each update sees
 every earlier one. Updates do not change the result latency.
 
+A write to ``WINDOW``, ``JITTER``, ``THRESHOLD_LO`` or ``THRESHOLD_HI`` applies
+to every update from one cycle within its transfer on. Which update is the first
+to use it is free.
+
 Snapshots
 ~~~~~~~~~
 
 You read a record through a snapshot. Write the rule, and the clear bit if you
 want it, to the port's ``SNAP_REQ``. The port's busy bit is set. The engine
-reads the record in the next cycle without a hit on that port, as an update that
-adds nothing, and copies the record to the port's 14 ``SNAP_DATA`` words in one
-cycle; the busy bit then clears. The snapshot holds every update of a header
+takes the request before the write's OKAY and reads the record in the next cycle
+without a hit on that port, as an update that adds nothing, and copies the
+record to the port's 14 ``SNAP_DATA`` words in one cycle; the busy bit then
+clears. The snapshot holds every update of a header
 whose result reached the engine before the snapshot's own slot, and none after.
 With clear, the fields marked in the table above are written back as zero in the
 same update, so the next snapshot returns the counts since this one. The
