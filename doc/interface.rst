@@ -368,8 +368,12 @@ Loading rules
   * A word that holds one key repeats it, tag and vector, in both ways.
   * The two tags of a word that holds two keys differ, also when the word is
     shared by two search keys.
-  * A second key is added to a word by writing the vector word (both ways,
-    the old way unchanged) before the tag word.
+  * A second key is added in way 1, by writing the vector word (way 0
+    unchanged) before the tag word.
+  * To remove the key in way 1, write the tag word with way 0's tag in both
+    ways, then the vector word. To remove the key in way 0, load the other key
+    alone into a free word, then rewrite the address entries that point to the
+    old word.
   * A vector word and its tag word are written before the address-table entry
     that points to them.
   * A bucket holds at most two keys, and two keys that share both search key and
