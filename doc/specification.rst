@@ -87,8 +87,9 @@ carried out in the first slot in which no valid header reads that memory, since
 every table memory has a single port. The configuration port never waits on
 traffic, and the host polls a busy bit. The loading rules that the host's rule
 compiler must keep (one-key words repeat their key in both ways, the two tags
-of a word differ, the vector is written before the tag, and both before the
-address-table entry) are listed in the interface document. They give the tag
+of a word differ, a second key goes into way 1 with its vector written before
+its tag, and both before the address-table entry) are listed in the interface
+document. They give the tag
 word the meaning of a valid bit, which it lacks.
 
 After its reset the slice clears every address-table word in 64 cycles, while
