@@ -42,9 +42,11 @@ Reset of the core domain alone
   settings). The memories keep their contents, but every address-table word is
   cleared and every statistics record is zeroed during initialization (below),
   so no old entry or count is visible afterwards. Headers in flight are lost,
-  and the result pins are low while ``rst_core_n`` is low. The fabric half of
-  the bridge keeps working and answers every access with ERROR until the core
-  domain is out of reset.
+  and the result pins are low from the first rising edge of ``clk_core`` after
+  ``rst_core_n`` falls. The fabric half of the bridge keeps working and answers
+  every access with ERROR until the core domain is out of reset. An access whose
+  address phase is sampled at one of the first three rising edges of ``clk_fab``
+  after ``rst_core_n`` rises can still get ERROR, and then changes nothing.
 
 Reset of the fabric domain alone
   Only the fabric half of the AHB bridge is reset. Tables, statistics and core
@@ -57,11 +59,12 @@ Initialization after the core reset
   Count the rising edges of ``clk_core`` after ``rst_core_n`` rises, the first
   being edge 1. Headers sampled at edges 1 to 131 are dropped: they leave at the
   fixed latency with ``res{p}_valid`` low. The first header that is accepted is
-  the one sampled at edge 132. In the same window each slice clears its 64
-  address-table words and the statistics engine zeroes all 128 records of every
-  port. Until that is done the top's ``STATUS.ready`` bit reads 0, each slice's
-  ``STATUS.busy`` and ``STATUS.init`` bits read 1, and a snapshot request is
-  refused with ERROR.
+  the one sampled at edge 132. In the same window the statistics engine zeroes
+  all 128 records of every port, and each slice clears its 64 address-table
+  words, one at each edge from edge 4 to edge 67. A slice's ``STATUS.busy`` and
+  ``STATUS.init`` bits read 1 until then, and it takes commands sampled from edge
+  68 on. The top's ``STATUS.ready`` bit reads 0, and a snapshot request is
+  refused with ERROR, until the records are zeroed too.
 
 Top ports
 ---------
@@ -185,7 +188,8 @@ The slice is the hardened block ``arborg_slice``, placed once per port.
      - 32
      - out
      - Read data of the last access, registered at the edge that sampled it and
-       held until the next access. 0 after a write.
+       held until the next access. 0 after a write or an access that gives
+       ``cfg_error``.
    * - ``cfg_error``
      - 1
      - out
@@ -364,8 +368,12 @@ Loading rules
   * A word that holds one key repeats it, tag and vector, in both ways.
   * The two tags of a word that holds two keys differ, also when the word is
     shared by two search keys.
-  * A second key is added to a word by writing the vector word (both ways,
-    the old way unchanged) before the tag word.
+  * A second key is added in way 1, by writing the vector word (way 0
+    unchanged) before the tag word.
+  * To remove the key in way 1, write the tag word with way 0's tag in both
+    ways, then the vector word. To remove the key in way 0, load the other key
+    alone into a free word, then rewrite the address entries that point to the
+    old word.
   * A vector word and its tag word are written before the address-table entry
     that points to them.
   * A bucket holds at most two keys, and two keys that share both search key and
@@ -378,7 +386,9 @@ Slice registers
 
 The slice's registers are reached through ``cfg_*``, and from the host at
 ``0x000 + 0x100 x p`` (see the host map). An address that is not listed gives
-``cfg_error`` (ERROR on AHB). A write to a read-only register is ignored.
+``cfg_error`` (ERROR on AHB). A write to a read-only register gives no
+``cfg_error`` (OKAY on AHB) and is ignored. Bits that a register does not list
+read 0, and writing them has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -393,24 +403,27 @@ The slice's registers are reached through ``cfg_*``, and from the host at
      - RW
      - 0
      - Staging data, 256 bits. ``DATA0`` holds bits 31:0 of the table word.
-       A read-back command overwrites it with the word read.
+       A read-back command overwrites it with the word read, zero above the
+       word's width.
    * - 0x20
      - ``CMD``
      - RW
      - 0
      - Writing with bit 31 set starts a command. Bit 30: 1 reads the word into
        ``DATA``, 0 writes ``DATA`` to it. Bits 19:16: condition. Bits 9:8: table
-       (0 address, 1 vector, 2 tag; 3 is ignored and completes at once).
-       Bits 5:0: word address. Reads give the last command with bit 31 clear.
+       (0 address, 1 vector, 2 tag, 3 none). Bits 5:0: word address. A taken
+       command with table 3 does nothing and completes at once. A read returns
+       bits 30, 19:16, 9:8 and 5:0 of the last write that was not refused. A
+       write without bit 31 starts nothing, but is kept for that read.
    * - 0x24
      - ``STATUS``
      - RO
      - 
      - Bit 0 ``busy``: a command or the initialization is in progress.
        Bit 1 ``init``: the address tables are being cleared after reset.
-       Bit 2 ``refused``: the last command was written while busy, or named a
-       condition that the slice does not have, and was dropped. It clears when a
-       command is taken.
+       Bit 2 ``refused``: a write to ``CMD`` came while busy, or started a
+       command naming a condition that the slice does not have, and was dropped.
+       It clears when a command is taken.
    * - 0x28
      - ``PARAM``
      - RO
@@ -420,7 +433,8 @@ The slice's registers are reached through ``cfg_*``, and from the host at
      - ``WILD[c][w]``
      - RW
      - 0
-     - Wildcard vector of condition ``c``, bits ``32w+31:32w``, ``w`` from 0 to 3.
+     - Wildcard vector of condition ``c``, bits ``32w+31:32w``, ``c`` from 0 to
+       ``NUM_CONDITIONS - 1`` and ``w`` from 0 to 3.
 
 Only the bits of a table word's width are written. A table write or read-back
 waits for the first cycle in which no valid header reads that memory, and is
@@ -432,7 +446,8 @@ Ordering
   A table write takes effect between two headers: a header that reads the word
   before the write sees the old word and one after sees the new. Which header is
   the first to see it is free. A wildcard write likewise takes effect between two
-  headers. A write to ``DATA`` while a command is busy changes what a pending
+  headers, and every header sampled after the write (at the top, after its OKAY)
+  sees it. A write to ``DATA`` while a command is busy changes what a pending
   write command stores, so do not write ``DATA`` until ``busy`` clears.
 
 Statistics
@@ -508,14 +523,19 @@ One update, with the old field values of the record:
 Back-to-back hits on one rule, and any mix of rules, all count: each update sees
 every earlier one. Updates do not change the result latency.
 
+A write to ``WINDOW``, ``JITTER``, ``THRESHOLD_LO`` or ``THRESHOLD_HI`` applies
+to every update from one cycle within its transfer on. Which update is the first
+to use it is free.
+
 Snapshots
 ~~~~~~~~~
 
 You read a record through a snapshot. Write the rule, and the clear bit if you
 want it, to the port's ``SNAP_REQ``. The port's busy bit is set. The engine
-reads the record in the next cycle without a hit on that port, as an update that
-adds nothing, and copies the record to the port's 14 ``SNAP_DATA`` words in one
-cycle; the busy bit then clears. The snapshot holds every update of a header
+takes the request before the write's OKAY and reads the record in the next cycle
+without a hit on that port, as an update that adds nothing, and copies the
+record to the port's 14 ``SNAP_DATA`` words in one cycle; the busy bit then
+clears. The snapshot holds every update of a header
 whose result reached the engine before the snapshot's own slot, and none after.
 With clear, the fields marked in the table above are written back as zero in the
 same update, so the next snapshot returns the counts since this one. The
@@ -590,13 +610,17 @@ The host reaches every register through AHB-Lite. The block decodes
      - 0
      - Snapshot word ``k``, 0 to 13.
 
+A write to a read-only register gets OKAY and is ignored. Bits that a register
+does not list read 0, and writing them has no effect.
+
 Responses
   IDLE and BUSY transfers get a zero-wait OKAY. Every other transfer is answered
   with wait states (``ahb_hreadyout`` low) while it crosses to the core domain,
   then OKAY, or ERROR in the two-cycle form of AHB-Lite. Do not rely on the
   number of wait states. These transfers get ERROR and change nothing:
 
-  * any transfer while the core domain is in reset,
+  * any transfer during a core reset or just after it (see Reset of the core
+    domain alone),
   * ``ahb_hsize`` other than 2 (word), or ``ahb_haddr[1:0]`` not 0,
   * an address that no register occupies, including unlisted slice offsets,
   * a refused snapshot request (above).

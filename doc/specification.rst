@@ -87,8 +87,9 @@ carried out in the first slot in which no valid header reads that memory, since
 every table memory has a single port. The configuration port never waits on
 traffic, and the host polls a busy bit. The loading rules that the host's rule
 compiler must keep (one-key words repeat their key in both ways, the two tags
-of a word differ, the vector is written before the tag, and both before the
-address-table entry) are listed in the interface document. They give the tag
+of a word differ, a second key goes into way 1 with its vector written before
+its tag, and both before the address-table entry) are listed in the interface
+document. They give the tag
 word the meaning of a valid bit, which it lacks.
 
 After its reset the slice clears every address-table word in 64 cycles, while
@@ -429,11 +430,11 @@ Integration
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8c5502a, the last commit that changes ``rtl/``. The
-whole sign-off runs of both levels were made on that RTL. After the freeze, an
-RTL change needs a reason from a sign-off report, a review finding or a failing
-test, and the commit that makes it names that reason. Constraints, the flow and
-the tests can still change.
+RTL freeze was declared at commit 8c5502a. Commit a7539c8, the last commit that
+changes ``rtl/``, is the RTL of the whole sign-off runs of both levels. After the
+freeze, an RTL change needs a reason from a sign-off report, a review finding or
+a failing test, and the commit that makes it names that reason. Constraints, the
+flow and the tests can still change.
 
 Changes after the freeze:
 
