@@ -424,7 +424,8 @@ Integration
   that arrival, and chip-level timing must check it. The flow writes the
   arrival of each clock at the slow and the fast corner of the routed layout
   to ``build/flow/top/clock_arrival.txt`` (``build/flow/slice/`` for the
-  slice), beside the hand-off views.
+  slice), beside the folder ``handoff/`` that holds the level's hand-off LEF
+  and a Liberty view for each corner.
 * Drive ``scan_mode`` and ``scan_en`` low in functional use.
 
 RTL freeze

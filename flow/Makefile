@@ -64,7 +64,7 @@ CELL_GDS    := $(foreach v,$(FLAVOURS),$(PLATFORM)/gds/asap7sc7p5t_28_$(v)_22012
 
 export PLATFORM TECH_LEF CELL_LEFS THREADS HOOKS LAYOUT_DONT_USE
 
-.PHONY: all early clean FORCE slice-abstract slice-handoff $(foreach l,$(LEVELS),$(l)-synth $(addprefix $(l)-,$(STAGES)) $(l)-picture $(l)-route-picture)
+.PHONY: all early clean FORCE slice-abstract slice-handoff top-handoff $(foreach l,$(LEVELS),$(l)-synth $(addprefix $(l)-,$(STAGES)) $(l)-picture $(l)-route-picture)
 all: slice-place top-place
 
 # Placed databases of both levels, as DEF for the early sign-off run
@@ -192,25 +192,37 @@ $(ROOT)/build/flow/slice/arborg_slice_SS.lib: $(ROOT)/build/flow/slice/abstract.
 	        CORNER=$$corner $(LAYOUT) flow/abstract.tcl 2>&1 | tee build/flow/slice/abstract_$$corner.log || exit 1; \
 	done
 
-# Hand-off views of the routed slice for the top, written as the abstract is, from the extracted layout
-slice-final: slice-handoff
-slice-handoff: $(ROOT)/build/flow/slice/handoff/arborg_slice_SS.lib
+# Hand-off views of each routed level, written as the abstract is, from the extracted layout
+# (the slice's for the top, the top's for chip integration); the top is timed on the slice's view of each corner
+slice_HANDOFF_BLOCK_LIBS :=
+top_HANDOFF_BLOCK_LIBS   := build/flow/slice/handoff/arborg_slice_CORNER.lib
 
-$(ROOT)/build/flow/slice/handoff/arborg_slice.lef $(ROOT)/build/flow/slice/handoff/arborg_slice_FF.lib: \
-    $(ROOT)/build/flow/slice/handoff/arborg_slice_SS.lib
+define handoff_rules
+$(1)_HANDOFF     := $(ROOT)/build/flow/$(1)/handoff
+$(1)_VIEW_BLOCKS := $(addprefix $(ROOT)/,$(foreach c,$(CORNERS),$(subst CORNER,$(c),$($(1)_HANDOFF_BLOCK_LIBS))))
 
-$(ROOT)/build/flow/slice/handoff.inputs: $(ROOT)/build/flow/slice/final.def FORCE
-	@STAMP_SETTINGS=handoff ./stamp.sh $@ $(ROOT)/build/flow/slice/final.odb $(ROOT)/build/flow/slice/final.spef \
-	    $(ROOT)/flow/abstract.tcl $(slice_SHARED)
-$(ROOT)/build/flow/slice/handoff/arborg_slice_SS.lib: $(ROOT)/build/flow/slice/handoff.inputs
-	@mkdir -p $(ROOT)/build/flow/slice/handoff
+$(1)-final: $(1)-handoff
+$(1)-handoff: $$($(1)_HANDOFF)/$($(1)_TOP)_SS.lib
+	@cd $(ROOT) && python3 scripts/check_views.py --top $($(1)_TOP) --corners "$(CORNERS)" build/flow/$(1)/handoff
+
+$$($(1)_HANDOFF)/$($(1)_TOP).lef $$($(1)_HANDOFF)/$($(1)_TOP)_TT.lib $$($(1)_HANDOFF)/$($(1)_TOP)_FF.lib: \
+    $$($(1)_HANDOFF)/$($(1)_TOP)_SS.lib
+
+$(ROOT)/build/flow/$(1)/handoff.inputs: $(ROOT)/build/flow/$(1)/final.def $$($(1)_VIEW_BLOCKS) FORCE
+	@STAMP_SETTINGS=handoff ./stamp.sh $$@ $(ROOT)/build/flow/$(1)/final.odb $(ROOT)/build/flow/$(1)/final.spef \
+	    $(ROOT)/flow/abstract.tcl $$($(1)_SHARED) $$($(1)_VIEW_BLOCKS)
+$$($(1)_HANDOFF)/$($(1)_TOP)_SS.lib: $(ROOT)/build/flow/$(1)/handoff.inputs
+	@mkdir -p $$($(1)_HANDOFF)
 	@for corner in $(CORNERS); do \
-	    echo "slice: hand-off view at $$corner"; \
-	    cd $(ROOT) && LEVEL=slice RESULTS=build/flow/slice DESIGN_TOP=arborg_slice SDC_FLOW=constraints/slice_func.sdc \
-	        MACRO_LEFS="$(MEMORY_LEFS)" LIBS="$$(echo $(call cell_libs,CORNER) | sed "s/CORNER/$$corner/g") $(MEMORY_LIBS)" \
-	        ABSTRACT_STAGE=final ABSTRACT_DIR=build/flow/slice/handoff \
-	        CORNER=$$corner $(LAYOUT) flow/abstract.tcl 2>&1 | tee build/flow/slice/handoff_$$corner.log || exit 1; \
+	    echo "$(1): hand-off view at $$$$corner"; \
+	    cd $(ROOT) && LEVEL=$(1) RESULTS=build/flow/$(1) DESIGN_TOP=$($(1)_TOP) SDC_FLOW=constraints/$(1)_func.sdc \
+	        MACRO_LEFS="$(MEMORY_LEFS) $($(1)_BLOCK_LEFS)" \
+	        LIBS="$$$$(echo $(call cell_libs,CORNER) $(MEMORY_LIBS) $($(1)_HANDOFF_BLOCK_LIBS) | sed "s/CORNER/$$$$corner/g")" \
+	        ABSTRACT_STAGE=final ABSTRACT_DIR=build/flow/$(1)/handoff \
+	        CORNER=$$$$corner $(LAYOUT) flow/abstract.tcl 2>&1 | tee build/flow/$(1)/handoff_$$$$corner.log || exit 1; \
 	done
+endef
+$(foreach l,$(LEVELS),$(eval $(call handoff_rules,$(l))))
 
 clean:
 	rm -rf $(ROOT)/build/flow/slice $(ROOT)/build/flow/top

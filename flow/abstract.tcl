@@ -18,9 +18,18 @@ if {$stage ne "place"} {
     set ::clock_tree_built 1
 }
 
-# Time without port drivers, which would add their delay to every arc, and with the scan inputs free
+# Time without port drivers, which would add their delay to every arc, and with the scan inputs free.
+# The top's constraints set the drivers unguarded, so a copy without those lines is read.
 set ::abstract_views 1
-read_sdc $::env(SDC_FLOW)
+set source [open $::env(SDC_FLOW)]
+set copy [file tempfile sdc views.sdc]
+foreach line [split [read $source] \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} { puts $copy $line }
+}
+close $source
+close $copy
+read_sdc $sdc
+file delete $sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 source $::env(PLATFORM)/setRC.tcl
 if {$stage eq "place"} {
