@@ -1,10 +1,10 @@
-Four-state reset of the placed levels
+Four-state reset of the routed levels
 =====================================
 
-``make four-state`` simulates the netlist of each placed level with the kit's cell
-models, with the cell timing off, from a start in which every register and memory
-word is unknown. The memories are the models in ``rtl/macro_models``. At the top,
-each of the four slices runs its own placed netlist, so the slice's reset through the
+``make four-state`` simulates the netlist of each routed level (``final.def``) with the
+kit's cell models, with the cell timing off, from a start in which every register and
+memory word is unknown. The memories are the models in ``rtl/macro_models``. At the top,
+each of the four slices runs the routed slice's netlist, so the slice's reset through the
 top's reset register is part of the run.
 
 The resets follow the interface specification (Arborg-PCL interface, "Clocks and
@@ -37,6 +37,9 @@ reports how many of their bits are unknown in the last cycle.
 Results
 -------
 
+Both levels were run on the routed DEFs of the flow of commit 4d00470, the layouts of
+runs s20 and t28. ``make four-state`` passed and took 13 s.
+
 .. list-table::
    :header-rows: 1
 
@@ -51,27 +54,26 @@ Results
      - the first edge of reset
      - 0 of 247
      - pass
-     - 1 s
+     - 5 s
    * - top
      - 401
      - the first edge of reset (results), the second (AHB)
-     - 9 of 652
+     - 8 of 652
      - pass
-     - 5 s
+     - 8 s
 
-``make four-state`` took 8 to 10 s for both levels over two runs. The nine unknown bits at the top are on
-``scan_out[79:64]``, where the last flop of a top chain holds a register that no reset
-reaches. Lines from the top's run::
+The unknown bits at the top are on ``scan_out[79:64]``, where the last flop of a top
+chain holds a register that no reset reaches. Lines from the top's run::
 
-    control outputs before the first clock edge: xxxxxxxxxx
-    pass: res3_valid        0 unknown cycles after reset, known from cycle 0, values 0
-    pass: ahb_hreadyout     0 unknown cycles after reset, known from cycle 1, values 1
+    verdict: 431 cycles, resets released in cycle 30, 401 checked
+      pass: res3_valid        0 unknown cycles after reset, known from cycle 0, values 0
+      data outputs: 8 of 652 bits unknown in the last cycle (not checked)
     verdict: pass, 10 control outputs known in all 401 cycles after reset
 
 Failing input
 -------------
 
-``make four-state-faults`` writes a copy of the slice's DEF with ``cut_reset.py``,
+``make four-state-faults`` writes a copy of the routed slice's DEF with ``cut_reset.py``,
 which finds the gate nearest to a register whose input comes from ``rst_n`` and drops
 that input from its net, and passes only if the check then fails with a fault found.
 The register is the one behind ``cfg_error``, which holds its value until the next
@@ -83,20 +85,19 @@ configuration access.
    * - Input
      - ``cfg_error`` after reset
      - Result
-   * - placed DEF
+   * - routed DEF
      - 0 in all 401 cycles
      - pass
-   * - input C of ``_53078_`` (net ``net2478``, from ``rst_n``) cut
+   * - input C of ``_53078_`` (net ``net16582``, from ``rst_n``) cut
      - unknown in all 401 cycles
      - fail
 
 As reported::
 
-    cut_reset: _53078_/C on net net2478 feeds u_loader.cfg_error$_SDFFE_PP0P_
+    cut_reset: _53078_/C on net net16582 feeds u_loader.cfg_error$_SDFFE_PP0P_
     FAIL: cfg_error       401 unknown cycles after reset, never known, values x
     verdict: FAIL, 1 control outputs unknown after reset
-
-The target took 5 s.
+    checks: cut reset caught
 
 The same cut on the register behind ``res_valid`` is not found. With no header, the
 stage before it is cleared by reset and loads it with 0 one edge later, so
@@ -108,6 +109,5 @@ Not checked
 -----------
 
 No traffic, configuration or AHB transfer was run, and the cell timing was off. You
-can give the synthesized netlists in place of the DEFs (``FOUR_STATE_SLICE``,
-``FOUR_STATE_TOP``). The synthesized netlists of the same flow run also pass, with
-401 cycles checked at each level.
+can give the placed DEFs or the synthesized netlists in place of the routed DEFs
+(``FOUR_STATE_SLICE``, ``FOUR_STATE_TOP``).

@@ -1,10 +1,10 @@
-Scan shift of the placed levels
+Scan shift of the routed levels
 ===============================
 
 Every scan flop of the kit (``SDFHx*``) has only a QN output, so each stage of a
 chain inverts and the polarity at ``scan_out`` depends on the chain's length and on
 the inverters that repair put on the shift nets. ``make scan-shift`` first traces
-each chain in the placed DEF, from ``scan_in[i]`` through buffers and inverters to
+each chain in the routed DEF (``final.def``), from ``scan_in[i]`` through buffers and inverters to
 the SI pin of the next flop, until it reaches ``scan_out[i]``. The trace gives the
 flop order, the length and the inversion of every chain. It also fails a chain that
 forks, stops, loops or ends at another output, a scan flop on no chain or on two, an
@@ -24,17 +24,22 @@ the top each slice is a box that passes its ``scan_in`` to its ``scan_out``, so 
 63:0 are checked by connectivity alone. The slices' own chains are checked at the
 slice level.
 
-You can give ``SCAN_SHIFT_SLICE_REFERENCE`` or ``SCAN_SHIFT_TOP_REFERENCE`` as an
-earlier DEF of the same level. The flops are then expected in the reference's order.
-A later step that reorders a chain while keeping it whole shifts exactly as before,
-so only this comparison finds it. Use the placed DEF as the reference once routed
-DEFs are checked.
+The flops are expected in the order of the placed DEF of the same level
+(``place.def``), which the stitcher wrote (``SCAN_SHIFT_SLICE_REFERENCE`` and
+``SCAN_SHIFT_TOP_REFERENCE``). A later step that reorders a chain while keeping it whole
+shifts exactly as before, so only this comparison finds it. The layouts under test are
+``SCAN_SHIFT_SLICE_DEF`` and ``SCAN_SHIFT_TOP_DEF``. The routed DEF is the one to check,
+because the stages after placement free ``scan_en`` and ``scan_mode`` and repair setup
+and hold on the shift nets too, at the clock tree and on the global and extracted
+routes, and the equivalence proofs hold ``scan_en`` at 0.
 
 Results
 -------
 
-Both levels were run on the placed DEFs of the last flow run (39,758 components in
-the slice and 83,413 at the top, with physical cells).
+Both levels were run on the routed DEFs of the flow of commit 4d00470, whose ``final.def``
+of each level gives the slow and fast slack of runs s20 and t28 (436,000 components in
+the slice and 347,000 at the top, fill and decoupling cells included), with the placed
+DEFs of the same build as the reference order. ``make scan-shift`` passed and took 22 s.
 
 .. list-table::
    :header-rows: 1
@@ -54,30 +59,34 @@ the slice and 83,413 at the top, with physical cells).
      - 0, 3, 6, 12, 15
      - 692
      - pass
-     - 6 s
+     - 9 s
    * - top
      - 15 on ``clk_core``, 1 on ``clk_fab``, 64 bits through the slices
-     - 9,379
-     - 619 to 620, and 81 on ``clk_fab`` (bit 79)
-     - 64, 71, 79
+     - 9,381
+     - 620, and 81 on ``clk_fab`` (bit 79)
+     - 79
      - 780
      - pass
-     - 9 s
+     - 13 s
 
-``make scan-shift`` took 15 to 18 s for both levels over two runs. The trace takes 3 s at the slice and
-5 s at the top, and the simulation 2 s and 3 s. Lines from the top's run::
+The stages after placement changed the slice's chains: its shift nets hold 86 inverters
+after routing against 72 after placement, on chains 1, 3, 5 and 12 (chain 3 from 2 to
+14). Each change is an even number, so no chain changed its polarity. The top's chains have no inverter on
+their shift nets in either DEF. Lines from the top's run::
 
-    scan bits 63:48 pass through u_slice3
-    chain 79:   81 flops on clk_fab  0 inverters, inverting
-    chain 79: pass, 81 flops traced, shifts 81 cycles, inverting, 0 wrong and 0 unknown output cycles, 0 flops out of place
+    trace: arborg_top, 347168 cells, 9381 scan flops, 80 scan inputs
+      scan bits 63:48 pass through u_slice3
+      chain 79: pass, 81 flops traced, shifts 81 cycles, inverting, 0 wrong and 0 unknown output cycles, 0 flops out of place
     compare: pass, 80 chains over 780 cycles
+    scan_shift: top pass (13 s)
 
 Failing inputs
 --------------
 
-``make scan-shift-faults`` writes two copies of the slice's DEF with ``bad_def.py``
-and passes only if the check fails on each with a fault found (status 1), not with a
-run that could not finish. Both copies change chain 5.
+``make scan-shift-faults`` writes two copies of the routed slice's DEF with
+``bad_def.py`` and passes only if the check, with the placed DEF as the reference,
+fails on each with a fault found (status 1), not with a run that could not finish. Both
+copies change chain 5. It passed on the build above and took 29 s.
 
 .. list-table::
    :header-rows: 1
@@ -86,44 +95,37 @@ run that could not finish. Both copies change chain 5.
      - Trace
      - Simulation
      - Result
-   * - placed DEF
+   * - routed DEF
      - pass
      - 16 chains pass
      - pass
-   * - SI of ``u_loader.wild[1206]`` (position 201) cut
+   * - SI of ``u_loader.wild[1278]`` (position 201) cut
      - 4 faults
-     - 491 unknown output cycles, no shift seen
+     - no shift seen, 331 flops out of place
      - fail
-   * - flops 200 and 201 swapped, no reference
-     - pass
-     - 16 chains pass
-     - pass
-   * - flops 200 and 201 swapped, placed DEF as reference
+   * - flops 200 and 201 swapped
      - pass
      - 2 flops out of place
      - fail
 
 The cut copy, as reported::
 
-    FAIL: chain 5: u_loader.wild[1238]$_SDFFE_PP0P_ reaches no scan input or output after 201 flops
-    FAIL: 331 scan flops on no chain, first g_condition[0].u_lookup.vector[106]$_DFF_P_
-    FAIL: chains on clk_core range from 201 to 532 flops
-    chain  5: FAIL, 201 flops traced, no shift seen, 491 wrong and 491 unknown output cycles, 0 flops out of place
+    FAIL: chain 5: u_loader.wild[1273]$_SDFFE_PP0P_ reaches no scan input or output after 201 flops
+    FAIL: 331 scan flops on no chain, first g_condition[0].u_lookup.vector[110]$_DFF_P_
+    chain  5: FAIL, 532 flops traced, no shift seen, 160 wrong and 160 unknown output cycles, 331 flops out of place
+    checks: cut scan input caught
 
-The swapped copy, checked against the placed DEF::
+The swapped copy::
 
     chain  5: FAIL, 532 flops traced, shifts 532 cycles, non-inverting, 0 wrong and 0 unknown output cycles, 2 flops out of place
-      u_loader.wild[1238]$_SDFFE_PP0P_ (position 200) does not hold its pattern bits
-      u_loader.wild[1206]$_SDFFE_PP0P_ (position 201) does not hold its pattern bits
-
-The target took 19 to 25 s.
+    checks: reordered chain caught
 
 Not checked
 -----------
 
 Capture cycles and the shift at speed were not simulated, because the cells run
-without timing. No routed DEF exists yet, so only placed layouts were run. The
-slices' chains are not shifted at the top.
+without timing. The slices' chains are not shifted at the top, where each slice is a
+box, so the slice's routed DEF stands for all four places.
 
 Clock inverters on the shift enable
 -----------------------------------

@@ -18,17 +18,17 @@ CHECKS_TOP_LEFS   := $(CHECKS_CELL_LEFS) $(CHECKS_KIT)/lef/fakeregfile_128x64.le
 CHECKS_SLICE_MODELS := $(CHECKS_ROOT)/rtl/macro_models/fakeram7_64x256.sv $(CHECKS_ROOT)/rtl/macro_models/fakeram7_64x28.sv
 CHECKS_TOP_MODELS   := $(CHECKS_ROOT)/rtl/macro_models/fakeregfile_128x64.sv
 
-# Layouts under test
-SCAN_SHIFT_SLICE_DEF ?= $(CHECKS_ROOT)/build/flow/slice/place.def
-SCAN_SHIFT_TOP_DEF   ?= $(CHECKS_ROOT)/build/flow/top/place.def
+# Layouts under test: the routed levels
+SCAN_SHIFT_SLICE_DEF ?= $(CHECKS_ROOT)/build/flow/slice/final.def
+SCAN_SHIFT_TOP_DEF   ?= $(CHECKS_ROOT)/build/flow/top/final.def
 SCAN_SHIFT_OUT       ?= $(CHECKS_ROOT)/build/scan_shift
-FOUR_STATE_SLICE     ?= $(CHECKS_ROOT)/build/flow/slice/place.def
-FOUR_STATE_TOP       ?= $(CHECKS_ROOT)/build/flow/top/place.def
+FOUR_STATE_SLICE     ?= $(CHECKS_ROOT)/build/flow/slice/final.def
+FOUR_STATE_TOP       ?= $(CHECKS_ROOT)/build/flow/top/final.def
 FOUR_STATE_OUT       ?= $(CHECKS_ROOT)/build/four_state
 
-# Chain order to keep, when a later layout is checked against an earlier one
-SCAN_SHIFT_SLICE_REFERENCE ?=
-SCAN_SHIFT_TOP_REFERENCE   ?=
+# Chain order to keep: that of the placed level, which the stitcher wrote
+SCAN_SHIFT_SLICE_REFERENCE ?= $(CHECKS_ROOT)/build/flow/slice/place.def
+SCAN_SHIFT_TOP_REFERENCE   ?= $(CHECKS_ROOT)/build/flow/top/place.def
 
 # Outputs that must be known in every cycle after reset
 FOUR_STATE_SLICE_CONTROL := res_valid res_hit cfg_error
@@ -77,7 +77,7 @@ scan-shift-top:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift/check.py $(SCAN_SHIFT_TOP_ARGS) --def $(SCAN_SHIFT_TOP_DEF) \
 	    $(if $(SCAN_SHIFT_TOP_REFERENCE),--reference $(SCAN_SHIFT_TOP_REFERENCE)) --work $(SCAN_SHIFT_OUT)/top
 
-# Cut one scan input, and swap two flops against the order of the untouched layout
+# Cut one scan input of the routed slice, and swap two flops against the placed order
 scan-shift-faults:
 	@mkdir -p $(SCAN_SHIFT_OUT)/faults
 	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift/trace.py $(SCAN_SHIFT_SLICE_DEF) \
@@ -87,9 +87,10 @@ scan-shift-faults:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift/bad_def.py $(SCAN_SHIFT_SLICE_DEF) $(SCAN_SHIFT_OUT)/faults/chains.json \
 	    --fault reorder --chain 5 --out $(SCAN_SHIFT_OUT)/faults/reorder.def
 	@$(call checks_expect_fault,$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift/check.py $(SCAN_SHIFT_SLICE_ARGS) \
-	    --def $(SCAN_SHIFT_OUT)/faults/cut.def --work $(SCAN_SHIFT_OUT)/faults/cut,cut scan input)
+	    --def $(SCAN_SHIFT_OUT)/faults/cut.def --reference $(SCAN_SHIFT_SLICE_REFERENCE) \
+	    --work $(SCAN_SHIFT_OUT)/faults/cut,cut scan input)
 	@$(call checks_expect_fault,$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift/check.py $(SCAN_SHIFT_SLICE_ARGS) \
-	    --def $(SCAN_SHIFT_OUT)/faults/reorder.def --reference $(SCAN_SHIFT_SLICE_DEF) \
+	    --def $(SCAN_SHIFT_OUT)/faults/reorder.def --reference $(SCAN_SHIFT_SLICE_REFERENCE) \
 	    --work $(SCAN_SHIFT_OUT)/faults/reorder,reordered chain)
 
 four-state: four-state-slice four-state-top
