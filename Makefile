@@ -10,7 +10,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/signoff_checks.mk
 
-.PHONY: test model cases bench mutants flow routed routed-faults size layout equiv early floorplan scan reset-sim timing signoff clean
+.PHONY: test model cases bench mutants flow routed routed-faults views-faults size layout equiv early floorplan scan reset-sim timing signoff clean
 
 # Continuous integration: everything below, in order
 test: model cases bench mutants flow routed size layout equiv early floorplan scan reset-sim timing
@@ -56,6 +56,19 @@ routed-faults: flow
 	@status=0; $(PYTHON) scripts/check_routed.py --pending build/faults/routed/pending top=build/faults/routed || status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "routed-faults: FAIL, hold miss and marker not caught"; exit 1; fi; \
 	    echo "routed-faults: hold miss and marker caught"
+
+# The hand-off view check on a copy of the top's views, once without the fast Liberty and once with a port cut from it
+VIEWS := build/flow/top/handoff
+views-faults: flow
+	@rm -rf build/faults/views && mkdir -p build/faults/views/missing build/faults/views/port
+	@cp $(VIEWS)/arborg_top.lef $(VIEWS)/arborg_top_SS.lib $(VIEWS)/arborg_top_TT.lib build/faults/views/missing
+	@cp $(VIEWS)/arborg_top.lef $(VIEWS)/arborg_top_SS.lib $(VIEWS)/arborg_top_TT.lib build/faults/views/port
+	@sed '/pin *( *"\?res0_valid"\? *)/d' $(VIEWS)/arborg_top_FF.lib > build/faults/views/port/arborg_top_FF.lib
+	@for fault in missing port; do \
+	    status=0; $(PYTHON) scripts/check_views.py --top arborg_top --corners "SS TT FF" build/faults/views/$$fault || status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "views-faults: FAIL, $$fault view not caught"; exit 1; fi; \
+	    echo "views-faults: $$fault view caught"; \
+	done
 
 # Last netlist of each level against the RTL
 equiv: flow
