@@ -24,10 +24,12 @@ of run t28, in [runs/](runs/README.rst). The slice's whole run passed (SIGNOFF P
 [runs/slice_signoff.rst](runs/slice_signoff.rst)). The top's whole run, in every mode
 and corner, ended SIGNOFF OPEN after 2 hours 1 minute: 30 checks passed and the drop
 check alone is open, under its 'tool:' row in `signoff/pending`
-([runs/top_signoff.rst](runs/top_signoff.rst)). The flat timing, clock, threshold,
-scan and reset figures are those of the project's scripts on the same build; the flat
-drop figures are those of `make flat-ir` on the powers of the top's whole run. Later
-commits change records, this file and `signoff/pending` only.
+([runs/top_signoff.rst](runs/top_signoff.rst)). The flat timing, clock and threshold
+figures are those of the project's scripts on the same build; the flat drop figures are
+those of `make flat-ir` on the powers of the top's whole run. The flow of commit 4d00470
+adds the top's hand-off views and leaves the stages unchanged: its build gives both
+levels the same slack at every corner as s20 and t28, and the scan and reset figures
+are those of the project's scripts on the routed DEFs of that build (commit fe77652).
 
 | Target | Limit | Slice (s20), whole run | Top (t28), whole run | Source |
 | --- | --- | --- | --- | --- |
@@ -70,9 +72,13 @@ Closed:
   self-checking testbench, whose nine runs pass on the RTL. Coverage is 99% of
   lines and branches at both levels, and the mutation check passes at both.
 - Both levels are built from a clean checkout by make through placement, clock
-  trees, routing with no overflow and no router markers, extraction and GDS,
-  with the slice's hand-off views written from the routed slice in one session
-  for each corner. Each level's routed netlist is proved equal to the RTL. The
+  trees, routing with no overflow and no router markers, extraction and GDS.
+  Each level's hand-off views, a LEF and a Liberty view at SS, TT and FF, are
+  written from the routed and extracted level in one session for each corner
+  (the top's in `build/flow/top/handoff`, for chip integration with its GDS,
+  netlist, SPEF and constraints), and the build fails when one is missing or
+  differs from the LEF in its ports. Each level's routed netlist is proved equal
+  to the RTL. The
   GDS is written without dates, so that a rebuild of the same layout gives the
   same file.
 - The slice's whole sign-off passes every check in every mode and corner on the
@@ -90,8 +96,9 @@ Closed:
   [runs/top_signoff.rst](runs/top_signoff.rst).
 - Flat timing across both levels passes in every mode at SS and FF, and the
   clock, SLVT and channel targets are met, on t27 and on t28. Every scan chain of
-  both levels shifts in simulation, and no control output is unknown after reset
-  in a four-state simulation of either level
+  both routed levels (`final.def` of s20 and t28) shifts in simulation in the
+  order that the stitcher gave it at placement, and no control output is unknown
+  after reset in a four-state simulation of either routed level
   ([runs/scan_shift.rst](runs/scan_shift.rst), [runs/four_state.rst](runs/four_state.rst)).
 - The multicycle paths of the scan ports in mode func are safe by the equivalence
   proofs: the RTL reads no `scan_in` bit, and each routed netlist is proved equal to it
@@ -136,7 +143,7 @@ and the GDS, fails on a router marker or a negative slack that
 `signoff/pending` does not list, runs the size, macro and grid checks and the
 early sign-off, proves each routed netlist equal to the RTL, checks the
 floorplan and scan targets, simulates a shift through every scan chain and a
-four-state reset, and times the routed slice, both levels flat, and the clock
+four-state reset of each routed level, and times the routed slice, both levels flat, and the clock
 tree. `make signoff` builds both levels, runs the whole sign-off of the slice
 and then of the top, and then the project's own scripts
 (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and last the flat drop
@@ -145,8 +152,10 @@ ran on a 15-core machine at the lowest priority beside the top's whole sign-off 
 every step through the four-state reset passed in 53 minutes; the timing step's first
 sign-off session was stopped by the 16 GB memory limit set on that trial, and the step
 passed when run again in the same clone with 24 GB (10 minutes). That clone built both
-levels to the same DEF and GDS, byte for byte, as the build of the sign-off runs. The later commits
-change records, this file and `signoff/pending` only.
+levels to the same DEF and GDS, byte for byte, as the build of the sign-off runs. Later
+commits add the hand-off views of the top and run the scan and reset checks on the
+routed DEFs, which `make test` then also runs; no CI trial of them has been run apart
+from the landing's own.
 
 You need the installed sign-off command `signoff`, OpenROAD, Verilator and
 the tools listed in [tools/README.rst](tools/README.rst), which also says
