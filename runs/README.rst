@@ -541,7 +541,8 @@ t13 were the flow as committed. Runs s14 and t11 were built together from
 a clean build, which gave the build times in ``flow/README.rst``. The top's area
 includes its four slices. ``slice_signoff.rst`` and ``top_signoff.rst`` record the whole sign-off runs of
 both levels. ``flow_checks.rst`` records the flow's own
-constraint checks failing on bad inputs, and ``early_signoff.rst`` the sign-off command's
+constraint checks failing on bad inputs, ``handoff_views.rst`` the hand-off views of both
+levels and their check, and ``early_signoff.rst`` the sign-off command's
 early verdicts. The pictures ``slice_place.png`` and ``top_place.png`` show the placed
 layouts of s11 and t9, and ``slice_route.png`` and ``top_route.png`` the routed layouts of
 s20 and t28, drawn by ``make -C flow slice-route-picture top-route-picture`` (the top's
