@@ -1,6 +1,44 @@
 Whole sign-off of the top
 =========================
 
+Run of the layout of commit 50e5d2d (t28 rebuilt): SIGNOFF OPEN, the drop check's 'tool:' row
+-----------------------------------------------------------------------------------------------
+
+Commit 50e5d2d adds the top's hand-off views (``handoff_views.rst``) and runs the scan
+shift and four-state checks on the routed DEFs. Its flow changes no stage script, but its
+``flow/Makefile`` is an input of every stage, so a build on a new machine redid both
+levels from synthesis. The build gave the flow figures of s20 and t28 (slice slow setup
+WNS 3.56 ps and fast hold 8.35 ps, top 22.43 ps, 29.01 ps slow hold and 12.40 ps fast
+hold). Both whole runs were made by::
+
+    make signoff SIGNOFF_ARGS=--record
+
+which took 2 hours 30 minutes: the slice's run 34 minutes (SIGNOFF PASS, 27 passed), the
+top's 1 hour 50 minutes, then the project's scripts. The command was again version 1.6d,
+and the drop check's 'tool:' row was tried again in it. The top's lines differ from the
+second run of t28 above only in their times::
+
+    PASS  slack        63 of 63 items passed, 802 s
+    PASS  routing      6 of 6 items passed, 2720 s
+    OPEN  ir           0 of 2 items passed, 3600 s
+            fail drop/VDD: 2.1334 % (at most 1.5), 14.9 mV at u_slice0 (88.56, 897.321) [open: tool: ...]
+            fail drop/VSS: 2.2396 % (at most 1.5), 15.7 mV at u_slice0 (88.56, 896.937) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 4910 s
+            note: survivor 94 (control): rtl/top/arborg_stats.sv:118: u_host_regs.snap_request[0] stuck at 1 ...
+    PASS  drc          3 of 3 items passed, 6619 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN top-final (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
+
+Both runs wrote their figures to ``runs/signoff.csv`` (14 for the slice, 18 for the top),
+and the file came out unchanged, so every recorded figure equals that of the earlier runs.
+The project's scripts that ``make signoff`` runs after the command passed on the same
+build with the figures of t28: both levels' views, the floorplan targets (105 and 111
+items), the scan shift of every chain and the four-state reset on the routed DEFs, flat
+timing (worst setup +3.56 ps at SS, hold +10.25 ps at FF), the clock measurement (458 ps
+insertion and 39 ps skew at SS), the SLVT shares (17.47%, 12.15% and 16.01%), the
+channels (9.96 to 10.24 um) and the flat drop check (the top's share at most 1.20% on VDD
+and 1.34% on VSS, the whole drop at most 1.62% and 2.39%).
+
 Run of the layout of commit 45ee884 (t28): SIGNOFF OPEN, the drop check's 'tool:' row
 -------------------------------------------------------------------------------------
 
@@ -90,7 +128,9 @@ because it wrote the 18 figures of the top's rows of ``runs/signoff.csv``, which
 generates::
 
     N/A   record       18 figures were written to runs/signoff.csv, not compared
-    SIGNOFF OPEN top-final (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record The exceptions check's note lists the multicycle paths that need the project's
+    SIGNOFF OPEN top-final (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
+
+The exceptions check's note lists the multicycle paths that need the project's
 proof or assertion; those of the configuration bus and the read data are checked
 in every bench run by assertions in ``arborg_host_regs``. Those of the scan ports stand in
 mode func only, where ``scan_en`` is held at 0; the equivalence proofs of both levels with
