@@ -18,18 +18,17 @@ channel, and results leave on the east edge. The routed top is in
 
 ## Targets and results
 
-The latest sign-off runs are of the layout that the flow of commit 45ee884 builds
-from a clean checkout (the RTL of commit a7539c8): the slice of run s20 and the top
-of run t28, in [runs/](runs/README.rst). The slice's whole run passed (SIGNOFF PASS,
+The latest sign-off runs are those of `make signoff` on the build of commit 50e5d2d
+(the RTL of commit a7539c8), whose layouts give the flow figures of runs s20 (slice) and
+t28 (top), in [runs/](runs/README.rst). The slice's whole run passed (SIGNOFF PASS,
 [runs/slice_signoff.rst](runs/slice_signoff.rst)). The top's whole run, in every mode
-and corner, ended SIGNOFF OPEN after 2 hours 1 minute: 30 checks passed and the drop
+and corner, ended SIGNOFF OPEN after 1 hour 50 minutes: 29 checks passed and the drop
 check alone is open, under its 'tool:' row in `signoff/pending`
-([runs/top_signoff.rst](runs/top_signoff.rst)). The flat timing, clock and threshold
-figures are those of the project's scripts on the same build; the flat drop figures are
-those of `make flat-ir` on the powers of the top's whole run. The flow of commit 4d00470
-adds the top's hand-off views and leaves the stages unchanged: its build gives both
-levels the same slack at every corner as s20 and t28, and the scan and reset figures
-are those of the project's scripts on the routed DEFs of that build (commit fe77652).
+([runs/top_signoff.rst](runs/top_signoff.rst)). Both runs wrote the figures that
+earlier runs of the same layouts had recorded in `runs/signoff.csv`. The flat timing,
+clock, threshold, scan, reset and flat drop figures are those of the project's scripts
+that the same `make signoff` ran after the command, the scan and reset checks on the
+routed DEFs. Later commits change documents, records and `signoff/pending` only.
 
 | Target | Limit | Slice (s20), whole run | Top (t28), whole run | Source |
 | --- | --- | --- | --- | --- |
@@ -82,13 +81,15 @@ Closed:
   GDS is written without dates, so that a rebuild of the same layout gives the
   same file.
 - The slice's whole sign-off passes every check in every mode and corner on the
-  slice of the committed flow (s20, SIGNOFF PASS, recorded in
+  slice of the committed flow (s20, SIGNOFF PASS, last by `make signoff` on commit
+  50e5d2d, recorded in
   [runs/signoff.csv](runs/signoff.csv) and [runs/slice_signoff.rst](runs/slice_signoff.rst)).
 - The top's whole sign-off run in every mode, on the layout of the committed flow
-  (t28), ended SIGNOFF OPEN twice, the second run writing the top's rows of
-  [runs/signoff.csv](runs/signoff.csv): 30 checks passed, among them slack, electrical, sdc,
-  constrained, exceptions, clocks, drc, lvs, routing, power and goals, and the drop
-  check is open under its 'tool:' row. Its rows are filled with decoupling cells, which
+  (t28), ended SIGNOFF OPEN three times, the last by `make signoff` on commit 50e5d2d,
+  with the figures of the top's rows of [runs/signoff.csv](runs/signoff.csv): every
+  check that applies passed, among them slack, electrical, sdc, constrained,
+  exceptions, clocks, drc, lvs, routing, power and goals, and the drop check is open
+  under its 'tool:' row. Its rows are filled with decoupling cells, which
   cut the fill from 2.12 million instances to 257,744 and let the command run its timing
   sessions side by side: the run took 2 hours 1 minute where that of t27, with narrow
   fillers only, was stopped after 4 hours 27 minutes. Earlier whole runs of the top
@@ -114,7 +115,8 @@ Open (each sign-off item is a row of [signoff/pending](signoff/pending)):
 
 - The command's drop check at the top (a 'tool:' row): it draws each slice's whole
   195.1 mW at one node near the slice's middle and reads its worst figure there
-  (2.13% on VDD and 2.24% on VSS on t27 and on t28, with the command's version 1.6d),
+  (2.13% on VDD and 2.24% on VSS on t27 and on t28, with the command's version 1.6d,
+  tried again on commit 50e5d2d),
   while the top's own instances read at most 0.99% and 1.05%. The flat drop check
   stands in for it and passes.
 - The memory power of the drop checks: the locked limits give each memory's power
