@@ -154,10 +154,10 @@ ran on a 15-core machine at the lowest priority beside the top's whole sign-off 
 every step through the four-state reset passed in 53 minutes; the timing step's first
 sign-off session was stopped by the 16 GB memory limit set on that trial, and the step
 passed when run again in the same clone with 24 GB (10 minutes). That clone built both
-levels to the same DEF and GDS, byte for byte, as the build of the sign-off runs. Later
-commits add the hand-off views of the top and run the scan and reset checks on the
-routed DEFs, which `make test` then also runs; no CI trial of them has been run apart
-from the landing's own.
+levels to the same DEF and GDS, byte for byte, as the build of the sign-off runs. From a
+clean clone of commit 6bd9261, which adds the top's hand-off views and runs the scan and
+reset checks on the routed DEFs, with an empty home folder and the machine otherwise idle,
+`make test` passed in 42 minutes.
 
 You need the installed sign-off command `signoff`, OpenROAD, Verilator and
 the tools listed in [tools/README.rst](tools/README.rst), which also says
